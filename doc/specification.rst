@@ -1,0 +1,438 @@
+Paca-VMU specification
+======================
+
+Paca-VMU is the vector memory of one baseband DSP core. It holds 64 KB in 32 banks of 256 words of 64 bits and
+serves one 16-lane vector per cycle from the load-store unit on its west edge. Each lane's 13-bit word address is
+hashed to a bank, 32 round-robin arbiters grant one lane per bank per cycle, and lanes that lose compete again from
+a replay queue. Load data for the whole vector leaves the east edge in vector order, toward the register file's
+write port. The block is built in ASAP7 for 900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C) as a top
+level, ``paca_vmu``, and eight copies of one hardened bank slice, ``vmu_slice``.
+
+The ports, the configuration register and the outcome of every access that can meet another on one word or
+resource are given in the interface description (Paca-VMU interface). This document gives the organization, the
+cycle rules that the reference model and the RTL both follow, the physical plan and its budgets.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``paca_vmu``
+     - 1
+     - ingress, 16 hashers, replay queue, 32 arbiters, issue registers, return sequencer, reset synchronizer
+   * - slice
+     - ``vmu_slice``
+     - 8 (``u_slice_0`` to ``u_slice_7``)
+     - four banks with their crossbar slices, read-modify-write, bank read registers, return select and
+       reorder buffer for two lanes
+
+Slice ``p`` holds banks ``4p`` to ``4p+3`` and returns lanes ``2p`` and ``2p+1``. The eight slices are one design
+with no parameter override and no index of their own, because the top sends each slice only its own grants,
+return controls and emit controls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``vmu_ingress``
+     - top
+     - four payload entries, entry allocation, the configuration register (hash matrix), ``req_ready`` register
+   * - ``vmu_hash``
+     - top, 16
+     - bank index of one lane, ``addr[4:0]`` XOR M times ``addr[12:5]`` over GF(2)
+   * - ``vmu_replay``
+     - top
+     - two vector slots with pending masks, banks and an age bit, lane request select, store-order mask,
+       bank reservation, retirement
+   * - ``vmu_arbiter``
+     - top, 32
+     - 16-way round-robin pick with a pointer register
+   * - ``vmu_issue``
+     - top
+     - grant registers and the per-lane payload registers that drive the request bus
+   * - ``vmu_return``
+     - top
+     - per-lane return controls, reorder-buffer entry numbers, emit controls, ``ld_valid`` and ``ld_tag``
+   * - ``vmu_xbar_slice``
+     - slice, 4
+     - 16-to-1 select of the granted lane's row, data, enables and store bit
+   * - ``vmu_bank``
+     - slice, 4
+     - bank request register, SRAM wrapper, read-modify-write merge, bank read register
+   * - ``vmu_return_select``
+     - slice, 2
+     - 32-to-1 select of the bank that served the lane
+   * - ``vmu_rob``
+     - slice, 2
+     - four-entry reorder buffer and the ``ld_data`` output register of one lane
+   * - ``vmu_sram``, ``vmu_clock_gate``, ``vmu_sync``
+     - both
+     - wrappers of ``fakeram_256x64``, ``ICGx1`` and the two-flop synchronizer
+
+Bank count
+~~~~~~~~~~
+
+The bank count was the sizing choice of the plan: 32 banks of 256 x 64, or 16 banks of 256 x 128 if the first
+synthesis ran over the estimated size. The first synthesis of the full design chose 32. The figures are in the
+run record of the first synthesis and in the README, and the planned size below follows them.
+
+Pipeline
+--------
+
+Edges are numbered from the edge at which a vector is sampled on the link. A conflict-free vector moves one stage
+per edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Level
+     - Work
+   * - S0
+     - 0
+     - top
+     - the transfer is written into a free payload entry when ``req_valid`` and ``req_ready`` are high
+   * - S1
+     - 1
+     - top
+     - the head entry is hashed; a configuration packet writes the matrix, a vector enters a slot
+   * - A
+     - 2
+     - top
+     - arbitration; pending bits, pointers, reservations and retirement update; grant and lane payload registers load
+   * - X
+     - 3
+     - slice
+     - the crossbar slice selects the granted lane into the bank request register
+   * - M
+     - 4
+     - slice
+     - SRAM access: read, full-word write, or the read of a read-modify-write
+   * - R
+     - 5
+     - slice
+     - bank read register loads a load's word; the merged word of a read-modify-write is written
+   * - S
+     - 6
+     - slice
+     - the return select writes the lane's word into its reorder-buffer entry
+   * - O
+     - 7
+     - slice, top
+     - the reorder-buffer entry is read into ``ld_data``, with ``ld_valid`` and ``ld_tag``
+
+A conflict-free load therefore returns at edge 7, one cycle inside the limit of 8 cycles from sampling. The spare
+cycle is held back for a boundary register that placed timing may need, and is used only after the reference
+model has changed first.
+
+Cycle rules
+-----------
+
+These rules define the design at its ports, cycle by cycle. The reference model in the testbench implements them
+directly, and the RTL must match it in every cycle at ``req_ready``, ``ld_valid``, ``ld_tag`` and ``ld_data``.
+"Edge t" is a rising edge of ``clk``, and "cycle t" is the cycle that follows it.
+
+Ingress and payload entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. A transfer is accepted at edge t when ``req_valid`` and ``req_ready`` are both high in the cycle before it.
+   It is written into a free payload entry at edge t. Configuration packets and vectors share the entries and are
+   handled in link order.
+2. An entry is busy from the edge at which it is written until the edge at which its vector retires or its
+   configuration packet is applied. At that edge it becomes free, and it can be written again from the next edge.
+3. ``req_ready`` is a register. At every edge it loads 1 when at least one entry is free after that edge, and 0
+   otherwise. The port is this register gated by the synchronized reset (see Reset).
+4. The head is the oldest busy entry that has neither entered a slot nor been applied. The head can act at edge t
+   only if it was written at edge t-1 or earlier.
+5. A configuration packet at the head is applied at edge t. The matrix register loads lane 0's
+   ``req_data[39:0]``, and the entry is freed.
+6. A vector at the head enters a slot at edge t if a slot is free after the retirement at edge t (rule 14). Its
+   loop state is written from its hash: per lane the bank, a pending bit equal to "enables not all zero", and a
+   masked bit equal to "store, and enables neither all zero nor all one". The slot also holds the store bit, the tag,
+   the payload entry number and the vector's reorder-buffer entry number, which is a two-bit count of vectors
+   that have entered a slot since reset.
+
+Hash
+~~~~
+
+7. The bank of a lane is ``bank[r] = addr[r] XOR parity(M[r] AND addr[12:5])`` for r = 0 to 4, where ``M[r]``
+   is bits ``8r+7`` to ``8r`` of the matrix register. The row within the bank is ``addr[12:5]``. For any matrix the
+   map from address to (bank, row) is one-to-one. The hash of a vector uses the matrix as it is in the cycle before
+   the vector enters its slot, so vectors behind a configuration packet use the new matrix and vectors ahead of it
+   the old one.
+
+Slots and requests
+~~~~~~~~~~~~~~~~~~
+
+8. The replay queue holds at most two vectors, the older O and the younger Y. With one vector it is O.
+9. In cycle t each lane presents at most one request. If O holds a pending bit for the lane, the lane requests
+   O's bank for that lane. Otherwise, if Y holds a pending bit for the lane, it requests Y's bank, unless the
+   store-order mask removes it. Otherwise the lane requests nothing.
+10. Store-order mask. When O or Y is a store vector, a request of Y is removed in cycle t if its bank is the bank
+    of any lane that is pending in O at the start of cycle t.
+11. Reservation. A bank that granted a masked store at edge t grants nothing at edge t+1. Requests to it in cycle
+    t lose and compete again.
+12. Arbitration. Each bank b has a four-bit pointer, zero after reset. Among the lanes requesting bank b in cycle
+    t, the first in the order ``ptr, ptr+1, ..., ptr+15`` (modulo 16) is granted at edge t+1, and the pointer
+    loads the granted lane plus one, modulo 16. Without a grant the pointer holds.
+13. A granted lane's pending bit in the vector that it presented is cleared at edge t+1. A lane that was granted
+    for O presents Y's request in cycle t+1.
+14. Retirement. O retires at edge t+1 when none of its pending bits is set after the update of rule 13. This
+    includes a vector that had no pending bit when it became O, which retires in its first cycle as O. At most one
+    vector retires per edge: when O retires, Y becomes O, and if Y has no pending bits left it retires at the next
+    edge. A vector entering at the same edge takes the freed place (rule 6).
+
+Bank access
+~~~~~~~~~~~
+
+15. A lane granted at edge g is sampled into its bank's request register at edge g+1.
+16. A load or a full-word store performs its SRAM access at edge g+2. A full-word store writes the 64-bit word.
+17. A masked store reads the word at edge g+2 and writes the merged word at edge g+3. The merged word takes the
+    store data in the enabled 16-bit elements (element e is bits ``16e+15`` to ``16e``) and the read word in the
+    others. Rule 11 keeps the bank free for the write.
+18. A load's word, with its disabled elements set to zero, is loaded into the bank read register at edge g+3.
+    The register loads only after a read, because the SRAM output is undefined after a cycle without access.
+19. The lane's word is written into entry ``rob`` of the lane's reorder buffer at edge g+4, where ``rob`` is the
+    vector's reorder-buffer entry number.
+
+Return
+~~~~~~
+
+20. A load vector that retires at edge t is emitted at edge t+5. ``ld_valid`` is high in cycle t+5, ``ld_tag``
+    is the vector's tag, and lane l of ``ld_data`` is its reorder-buffer entry if the lane was active in the vector,
+    and zero otherwise. A load with no active lane is emitted with zero data.
+21. Store vectors retire without a response.
+22. ``ld_tag`` and ``ld_data`` hold their values between responses. ``ld_valid`` is low in every cycle without a
+    response. After reset ``ld_tag`` is zero and ``ld_data`` is unspecified until the first response.
+
+Latency
+~~~~~~~
+
+A vector sampled at edge 0 with no conflict enters a slot at edge 1, is granted and retires at edge 2, and is
+emitted at edge 7. A lane that loses to another lane, to the store-order mask or to a reserved bank has met a
+conflict. A load that follows a masked store onto the same bank in the next cycle is therefore emitted at edge 8.
+
+Ordering
+~~~~~~~~
+
+The rules give the following orders, which the interface description states per case.
+
+- Accesses to one word from different vectors are performed in link order. One word is one bank, the store-order
+  mask holds a younger request back while the older vector has a pending lane on that bank, and each bank performs
+  its accesses in grant order.
+- Loads of different vectors to one word may be performed in either order. This changes no result.
+- Load responses leave in vector order, because vectors retire in order, at most one per edge, and each is
+  emitted a fixed five cycles after it retires.
+- Two lanes of one store vector on one word are performed in grant order, which depends on the bank's pointer.
+  The order is free, and the software must not rely on it. Elements enabled by only one of the lanes take that
+  lane's data in either order.
+- The configuration matrix moves words between physical locations. A word written before a configuration packet
+  is found after it at the address that maps to the same bank and row under the new matrix.
+
+Reorder buffer size
+~~~~~~~~~~~~~~~~~~~
+
+Vector k+4, which reuses vector k's reorder-buffer entry, enters a slot no earlier than the retirement of vector
+k+2, one edge after vector k's at the soonest. Its first write to the entry is therefore at edge t+7 or later,
+where vector k retired at edge t and is read at edge t+5. Three entries would be enough, and four are built so
+that the entry number is a plain two-bit count.
+
+Configuration
+-------------
+
+The matrix register is 40 bits, written by a configuration packet and zero after reset, which makes the bank the
+low five address bits. It cannot be read back. Lane 0's ``req_data[39:0]`` carries row r of the matrix in bits
+``8r+7`` to ``8r``, and all other fields of a configuration packet are ignored.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the port and passes a two-flop synchronizer in the top (``vmu_sync``). The
+synchronizer's output, the synchronized reset, drives one register stage, the reset tree, which holds one
+register for the top's own logic and one for each slice's ``rst_n`` port. Every other register in both levels
+resets synchronously from this tree, because no ASAP7 scan flop has an asynchronous reset. All registers are
+therefore reset at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - e
+     - ``rst_n`` is first sampled low
+   * - e+1
+     - the synchronized reset asserts; ``req_ready`` and ``ld_valid`` are forced low from this edge
+   * - e+3
+     - every register takes its reset value, and again at every edge while the tree is asserted
+   * - f
+     - ``rst_n`` is first sampled high
+   * - f+2
+     - last edge at which registers take reset values
+   * - f+3
+     - ``req_ready`` loads 1
+   * - f+4
+     - the first transfer can be accepted
+
+Reset discards all work in flight, whatever its age. Every load that has not raised ``ld_valid`` by edge e is
+lost, and no response appears for it. A store vector that has not retired may be partly performed. Each of its
+lanes' words holds either its value before the store or its value after it, decided per lane by whether its SRAM
+write edge (rule 16 or 17) came at or before edge e+3. A masked store whose read came at or before edge e+3 and
+whose write came after it leaves its word unchanged. The SRAM contents are not reset otherwise, and the matrix is
+reset to zero. A load-store unit that must know its stores' outcome reissues every transfer that it sent since
+the last response or vector that it knows to be complete.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low at two consecutive rising edges of ``clk`` at which ``scan_en`` is low. The first of them
+may be metastable in the synchronizer, and the second asserts the synchronized reset. Counted from the
+synchronizer output, the synchronized reset is then asserted for at least one edge, and the tree for at least one
+edge after that, which clears every register, since all of them reset synchronously from the tree. After a scan
+shift, the synchronizer and tree hold shifted values. The rule above then counts only edges after ``scan_en``
+falls, so the reset is taken from the third edge after ``scan_en`` falls and completes at the fourth. The
+registers and the SRAMs hold undefined contents after a scan shift until that reset, and the SRAM contents remain
+undefined after it.
+
+Clocks, modes and scan
+----------------------
+
+There is one clock, ``clk``. Mode ``func`` times it at 1.111 ns with ``scan_en`` held low. Mode ``shift`` times
+it at 10 ns with ``scan_en`` free. Every register is a scan flop, and every register group with a load enable is
+clocked through a ``vmu_clock_gate`` (``ICGx1``) whose test enable is ``scan_en``. Registers updated in every
+cycle have no clock gate.
+
+The top has 16 scan chains. Chain ``2p+c`` runs from ``scan_in[2p+c]`` through top registers placed beside slice
+``p``, then through that slice's chain ``c``, to ``scan_out[2p+c]``. Chains are stitched by location after
+placement. ASAP7's scan flop has only an inverted output, so a chain inverts at every flop that it passes. No chain
+ends on the synchronizer's first stage.
+
+Sustained workload
+------------------
+
+The workload run of the testbench (``+test=workload``) drives ``req_valid`` high in every cycle after reset,
+first with one configuration packet and then with 2,000 vectors, and prints ``FIGURE vectors_per_cycle``. The
+figure is 2,000 divided by the number of cycles from the edge that accepts the first vector to the edge that
+accepts the last, plus one. The mix below was fixed before any RTL result was seen and is never changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Vector
+     - Addresses
+     - Enables
+   * - 36%
+     - strided load
+     - lane i at ``base + i * stride``, stride ``2^k`` with k from 0 to 9, base a multiple of ``16 * stride``
+     - all
+   * - 24%
+     - strided store
+     - as above
+     - all
+   * - 20%
+     - unit-stride load
+     - lane i at ``base + i``, base a multiple of 16
+     - all
+   * - 10%
+     - unit-stride store
+     - as above
+     - all
+   * - 4%
+     - element-masked unit-stride store
+     - as above
+     - per lane, one of the 14 patterns that are neither all zero nor all one
+   * - 6%
+     - random gather (load)
+     - each lane at an independent random address
+     - all
+
+Addresses are taken modulo 8,192 words. The kind, k, the base and the gather addresses are drawn uniformly by the
+testbench's own pseudo-random generator with a fixed seed. The configuration packet loads matrix rows 0x96, 0x4B,
+0xA5, 0xD2 and 0x69 (rows 0 to 4). Under this matrix every power-of-two stride up to 512 words from a base aligned
+to 16 strides maps the 16 lanes to 16 different banks. The requirement is an average of 0.85 vectors per cycle.
+
+Physical plan
+-------------
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs are placed upright (orientations R0 and MY). A 90-degree turn is not allowed, because the transistor
+gates of a FinFET macro must run in the same direction as those of the standard cells. An upright
+``fakeram_256x64`` is 16.72 um wide and 42.00 um tall, so a slice is at least about 45 um tall. The slice outline
+is solved from its synthesis area at 53% starting utilization, counting the SRAMs, and the die from the slice
+column at 1.2 times as tall as wide. The derived figures are in the section Derived sizes and are updated from
+each first placement.
+
+The top logic stands in a strip along the west edge, and the eight slices stand in one column east of it, slice 0
+at the north, with channels of at most 12 um between them. Lane pair ``2p, 2p+1`` enters the west edge beside
+slice ``p`` and leaves the east edge beside it. The arbitration cluster (slots, arbiters, reservations) sits in
+the strip at mid-height. North and south edges carry no pins.
+
+The request bus (1,232 bits) and the read-data bus (2,048 bits) reach every slice. Over a slice the top has only
+M7, which runs north to south, so each bus bit that crosses the column is one straight M7 line with a pin at the
+same x in every slice. The store data (1,024 bits) enters on the slices' north edges, interleaved by bit and then
+lane, so that each 16-to-1 select is local to its pins. The read data enters on the south edges, interleaved by
+bit and then bank, with each slice's ``rd_local`` pins beside the ``rd_bus`` pins of the same bit. The rows,
+enables and store bits (208 bits) do not cross the column. They run along the strip and enter each slice's west
+edge, where their 16-to-1 selects sit. This keeps 3,072 bits on M7 over a column of about 4,000 tracks, where all
+3,280 would leave too few tracks once the power columns are taken. The top's global route lowers the M7
+adjustment over the slice column and records the M7 overflow of every run.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - SRAM area per slice
+     - 2,809 um2
+     - four macros of 16.72 x 42.00 um
+   * - slice height
+     - at least 45 um
+     - an upright SRAM and a row above and below it
+   * - M7 tracks needed over the column
+     - 3,072
+     - 1,024 store-data and 2,048 read-data bits
+
+The slice outline, die outline, channel widths and M7 track count at the first placement are recorded in the run
+records and copied here when the floorplan is fixed.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - ``req_`` inputs, mode ``func``
+     - 450 ps input delay
+   * - ``req_ready``, mode ``func``
+     - 500 ps output delay
+   * - ``ld_`` outputs, mode ``func``
+     - 560 ps output delay
+   * - clock uncertainty
+     - 30 ps setup, 8 ps hold
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on the SRAM, which has a typical view only
+   * - SLVT cells
+     - at most 32% of cells
+   * - static IR drop
+     - 1.0% of the supply in a slice and 2.0% at the top, with 2.5 mW for each SRAM
+
+Port delays count from the mean clock arrival at the port registers, not from the clock pin, so the clock
+insertion delay is not part of any port budget. Every top input is driven by a ``BUFx4`` and every output carries
+5 fF. Slice port budgets are derived from placed wire lengths and are handed over with the design.

@@ -1,0 +1,19 @@
+module vmu_sram (
+  input  logic        clk,
+  input  logic        select,
+  input  logic        write,
+  input  logic [7:0]  row,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_ram (
+    .clk    (clk),
+    .ce_in  (select),
+    .we_in  (write),
+    .addr_in(row),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
