@@ -26,14 +26,28 @@
     "files": ["tb/vmu_ref_model.sv", "tb/paca_vmu_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=masked",
+      "+test=order",
+      "+test=config",
+      "+test=inactive",
+      "+test=latency",
+      "+test=reset",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=scan",
+      "+test=random +seed=1",
+      "+test=random_reset +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/vmu_ref_model.sv",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/paca_vmu.mk", "sdc": ["constraints/paca_vmu.func.sdc"]},
-  "goal": {"figure": "vectors_per_cycle", "claimed": 0.85},
+  "flow": {"config": "flow/paca_vmu.tcl", "sdc": ["constraints/paca_vmu.func.sdc"]},
+  "goal": {"figure": "bench_vectors_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
