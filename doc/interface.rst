@@ -216,7 +216,7 @@ All slice inputs are driven by top registers, and all slice outputs by slice reg
    * - ``lane_data``
      - 16 x 64
      - in
-     - north
+     - west
      - store data of each lane's presented request
    * - ``lane_enable``
      - 16 x 4

@@ -379,6 +379,24 @@ slice ``p`` and leaves the east edge beside it. The arbitration cluster (slots, 
 the strip at mid-height. North and south edges carry no pins.
 
 The request bus (1,232 bits) and the read-data bus (2,048 bits) reach every slice. Over a slice the top has only
+M7, which runs north to south. The read data therefore runs as one straight M7 line per bit over the column, with
+a pin at the same x on the south edge of every slice, interleaved by bit and then bank so that each 32-to-1 select
+is local, and each slice's ``rd_local`` pins beside the ``rd_bus`` pins of the same bit. The request bus does not
+cross the column. It runs north to south over the strip and enters each slice on its west edge, where the four
+16-to-1 selects of the crossbar sit, so the slices' north edges carry no pins. At 53% starting utilization a slice
+is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than the 3,280 bits of both buses. With
+the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
+global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
+
+Derived sizes and are updated from
+each first placement.
+
+The top logic stands in a strip along the west edge, and the eight slices stand in one column east of it, slice 0
+at the north, with channels of at most 12 um between them. Lane pair ``2p, 2p+1`` enters the west edge beside
+slice ``p`` and leaves the east edge beside it. The arbitration cluster (slots, arbiters, reservations) sits in
+the strip at mid-height. North and south edges carry no pins.
+
+The request bus (1,232 bits) and the read-data bus (2,048 bits) reach every slice. Over a slice the top has only
 M7, which runs north to south, so each bus bit that crosses the column is one straight M7 line with a pin at the
 same x in every slice. The store data (1,024 bits) enters on the slices' north edges, interleaved by bit and then
 lane, so that each 16-to-1 select is local to its pins. The read data enters on the south edges, interleaved by
@@ -404,8 +422,8 @@ Derived sizes
      - at least 45 um
      - an upright SRAM and a row above and below it
    * - M7 tracks needed over the column
-     - 3,072
-     - 1,024 store-data and 2,048 read-data bits
+     - 2,048
+     - the read-data bits; the request bus runs over the strip
 
 The slice outline, die outline, channel widths and M7 track count at the first placement are recorded in the run
 records and copied here when the floorplan is fixed.
