@@ -370,7 +370,24 @@ The SRAMs are placed upright (orientations R0 and MY). A 90-degree turn is not a
 gates of a FinFET macro must run in the same direction as those of the standard cells. An upright
 ``fakeram_256x64`` is 16.72 um wide and 42.00 um tall, so a slice is at least about 45 um tall. The slice outline
 is solved from its synthesis area at 53% starting utilization, counting the SRAMs, and the die from the slice
-column at 1.2 times as tall as wide. The derived figures are in the section Derived sizes
+column at 1.2 times as tall as wide.
+
+The top logic stands in a strip along the west edge, and the eight slices stand in one column east of it, slice 0
+at the north, with channels of at most 12 um between them. Lane pair ``2p, 2p+1`` enters the west edge beside
+slice ``p`` and leaves the east edge beside it. The arbitration cluster (slots, arbiters, reservations) sits in
+the strip at mid-height. North and south edges carry no pins.
+
+The request bus (1,232 bits) and the read-data bus (2,048 bits) reach every slice. Over a slice the top has only
+M7, which runs north to south. The read data therefore runs as one straight M7 line per bit over the column, with
+a pin at the same x on the south edge of every slice, interleaved by bit and then bank so that each 32-to-1 select
+is local, and each slice's ``rd_local`` pins beside the ``rd_bus`` pins of the same bit. The request bus does not
+cross the column. It runs north to south over the strip and enters each slice on its west edge, where the four
+16-to-1 selects of the crossbar sit, so the slices' north edges carry no pins. At 53% starting utilization a slice
+is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than the 3,280 bits of both buses. With
+the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
+global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
+
+Derived sizes
 ~~~~~~~~~~~~~
 
 .. list-table::
