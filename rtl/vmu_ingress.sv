@@ -56,22 +56,22 @@ module vmu_ingress import vmu_pkg::*; (
   end
 
   // payload entries
-  logic [ENTRIES-1:0]                        entry_config;
-  logic [ENTRIES-1:0]                        entry_store;
-  logic [ENTRIES-1:0][TAG_BITS-1:0]          entry_tag;
-  logic [ENTRIES-1:0][ENTRY_BITS-1:0]        entry_sequence;
+  logic [ENTRIES-1:0]                           entry_config;
+  logic [ENTRIES-1:0]                           entry_store;
+  logic [ENTRIES-1:0][TAG_BITS-1:0]             entry_tag;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0]           entry_sequence;
   logic [ENTRIES-1:0][LANES-1:0][ADDR_BITS-1:0] entry_addr;
-  logic [ENTRIES-1:0][MATRIX_BITS-1:0]       entry_matrix;
+  logic [ENTRIES-1:0][MATRIX_BITS-1:0]          entry_matrix;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic                                 entry_clock;
-    logic                                 config_register;
-    logic                                 store_register;
-    logic [TAG_BITS-1:0]                  tag_register;
-    logic [ENTRY_BITS-1:0]                sequence_register;
-    logic [LANES-1:0][ADDR_BITS-1:0]      addr_register;
-    logic [LANES-1:0][WORD_BITS-1:0]      data_register;
-    logic [LANES-1:0][ELEMENTS-1:0]       enable_register;
+    logic                            entry_clock;
+    logic                            config_register;
+    logic                            store_register;
+    logic [TAG_BITS-1:0]             tag_register;
+    logic [ENTRY_BITS-1:0]           sequence_register;
+    logic [LANES-1:0][ADDR_BITS-1:0] addr_register;
+    logic [LANES-1:0][WORD_BITS-1:0] data_register;
+    logic [LANES-1:0][ELEMENTS-1:0]  enable_register;
 
     vmu_clock_gate u_entry_gate (
       .clk        (clk),

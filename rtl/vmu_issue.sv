@@ -52,11 +52,11 @@ module vmu_issue import vmu_pkg::*; (
     logic [ENTRIES-1:0][ROW_BITS-1:0]  row_choice;
     logic [ENTRIES-1:0][WORD_BITS-1:0] data_choice;
     logic [ENTRIES-1:0][ELEMENTS-1:0]  enable_choice;
-    logic                  payload_clock;
-    logic [ROW_BITS-1:0]   row_register;
-    logic [WORD_BITS-1:0]  data_register;
-    logic [ELEMENTS-1:0]   enable_register;
-    logic                  store_register;
+    logic                              payload_clock;
+    logic [ROW_BITS-1:0]               row_register;
+    logic [WORD_BITS-1:0]              data_register;
+    logic [ELEMENTS-1:0]               enable_register;
+    logic                              store_register;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       assign row_choice[e] = entry_row[e][l];

@@ -30,23 +30,23 @@ module vmu_replay import vmu_pkg::*; (
   localparam int SLOTS = 2;
 
   // loop state
-  logic [SLOTS-1:0]                          slot_valid;
-  logic [SLOTS-1:0][LANES-1:0]               slot_pending;
-  logic                                      age;
-  logic [SLOTS-1:0][LANES-1:0]               select;
-  logic [SLOTS-1:0][LANES-1:0]               select_old;
-  logic [BANKS-1:0]                          reserved;
-  logic [ROB_BITS-1:0]                       rob_count;
+  logic [SLOTS-1:0]                           slot_valid;
+  logic [SLOTS-1:0][LANES-1:0]                slot_pending;
+  logic                                       age;
+  logic [SLOTS-1:0][LANES-1:0]                select;
+  logic [SLOTS-1:0][LANES-1:0]                select_old;
+  logic [BANKS-1:0]                           reserved;
+  logic [ROB_BITS-1:0]                        rob_count;
 
   // slot contents, written when a vector enters
-  logic [SLOTS-1:0][LANES-1:0][BANKS-1:0]    slot_onehot;
+  logic [SLOTS-1:0][LANES-1:0][BANKS-1:0]     slot_onehot;
   logic [SLOTS-1:0][LANES-1:0][BANK_BITS-1:0] slot_bank;
-  logic [SLOTS-1:0][LANES-1:0]               slot_masked;
-  logic [SLOTS-1:0][LANES-1:0]               slot_active;
-  logic [SLOTS-1:0]                          slot_store;
-  logic [SLOTS-1:0][TAG_BITS-1:0]            slot_tag;
-  logic [SLOTS-1:0][ENTRY_BITS-1:0]          slot_entry;
-  logic [SLOTS-1:0][ROB_BITS-1:0]            slot_rob;
+  logic [SLOTS-1:0][LANES-1:0]                slot_masked;
+  logic [SLOTS-1:0][LANES-1:0]                slot_active;
+  logic [SLOTS-1:0]                           slot_store;
+  logic [SLOTS-1:0][TAG_BITS-1:0]             slot_tag;
+  logic [SLOTS-1:0][ENTRY_BITS-1:0]           slot_entry;
+  logic [SLOTS-1:0][ROB_BITS-1:0]             slot_rob;
 
   // older and younger slot
   logic old_valid;
