@@ -149,7 +149,7 @@ module paca_vmu_tb;
   logic [1023:0] stage_data;
   logic [63:0]  stage_enable;
   logic         sampled_ready;
-  logic [39:0]  bench_matrix;
+  logic [4:0]   row_fold [256];
   logic [5:0]   next_tag;
 
   task automatic finish_run();
@@ -244,7 +244,7 @@ module paca_vmu_tb;
       rst_n = 1'b1;
       reset_release = 0;
       release_edge = cycle + 1;
-      bench_matrix = '0;
+      set_matrix('0);
     end
   endtask
 
@@ -297,7 +297,7 @@ module paca_vmu_tb;
       end
     end while (accept_edge != cycle);
     req_valid = 1'b0;
-    if (is_config) bench_matrix = stage_data[39:0];
+    if (is_config) set_matrix(stage_data[39:0]);
     else next_tag++;
   endtask
 
@@ -334,15 +334,13 @@ module paca_vmu_tb;
   endtask
 
   // lanes
-  function automatic logic [12:0] address_of(input logic [39:0] matrix, input int bank, input int row);
-    /*verilator no_inline_task*/
-    logic [7:0] row_bits;
-    logic [4:0] low;
+  task automatic set_matrix(input logic [39:0] matrix);
+    for (int row = 0; row < 256; row++)
+      for (int r = 0; r < 5; r++) row_fold[row][r] = ^(matrix[8*r +: 8] & 8'(row));
+  endtask
 
-    row_bits = 8'(row);
-    low = 5'(bank);
-    for (int r = 0; r < 5; r++) low[r] = low[r] ^ (^(matrix[8*r +: 8] & row_bits));
-    return {row_bits, low};
+  function automatic logic [12:0] address_of(input int bank, input int row);
+    return {8'(row), 5'(bank) ^ row_fold[row]};
   endfunction
 
   task automatic clear_lanes();
@@ -352,7 +350,7 @@ module paca_vmu_tb;
   endtask
 
   task automatic set_lane(input int lane, input int bank, input int row, input logic [3:0] enable);
-    stage_addr[13*lane +: 13] = address_of(bench_matrix, bank, row);
+    stage_addr[13*lane +: 13] = address_of(bank, row);
     stage_data[64*lane +: 64] = random_next();
     stage_enable[4*lane +: 4] = enable;
   endtask
@@ -948,7 +946,7 @@ module paca_vmu_tb;
     tick();
     rst_n = 1'b1;
     release_edge = cycle + 1;
-    bench_matrix = '0;
+    set_matrix('0);
   endtask
 
   task automatic test_scan();
@@ -1030,7 +1028,7 @@ module paca_vmu_tb;
     reset_start_at = -1;
     reset_length_at = 2;
     release_edge = 0;
-    bench_matrix = '0;
+    set_matrix('0);
     next_tag = '0;
     for (int t = 0; t < 64; t++) begin
       latency_of_tag[t] = -1;

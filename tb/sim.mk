@@ -1,6 +1,3 @@
-# keep the including makefile's default goal
-BENCH_SAVED_GOAL := $(.DEFAULT_GOAL)
-
 BENCH_DESIGN := designs/paca_vmu.json
 BENCH_DIR := build/bench
 BENCH_JOBS ?= 2
@@ -23,14 +20,14 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_DESIGN)
 		$(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
 
-# a run passes only when its last line is BENCH PASS and no line reports a failure
+# verilator prints its own report after $finish, in lines that start with "- "
 sim-%: $(BENCH_BINARY)
 	@test -n "$(call bench_plusargs,$*)" || (echo "no bench run named $*"; exit 1)
 	@$(BENCH_BINARY) $(call bench_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
 		status=$$?; \
 		grep -E "^FIGURE|BENCH FAIL" $(BENCH_DIR)/$*.log | head -n 20; \
 		if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(BENCH_DIR)/$*.log || \
-			[ "$$(tail -n 1 $(BENCH_DIR)/$*.log)" != "BENCH PASS" ]; then \
+			[ "$$(grep -v '^- ' $(BENCH_DIR)/$*.log | tail -n 1)" != "BENCH PASS" ]; then \
 			echo "$*: FAIL (exit $$status, $(BENCH_DIR)/$*.log)"; exit 1; \
 		else \
 			echo "$*: PASS"; \
@@ -45,5 +42,3 @@ sim: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 .PHONY: sim
-
-.DEFAULT_GOAL := $(BENCH_SAVED_GOAL)
