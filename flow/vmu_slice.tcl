@@ -1,0 +1,40 @@
+package require json
+
+set design vmu_slice
+set design_json designs/vmu_slice.json
+
+# synthesis
+set channel [open $design_json]
+set rtl_files [dict get [json::json2dict [read $channel]] files]
+close $channel
+set black_boxes {}
+set macros {fakeram_256x64}
+set flavours {LVT}
+set map_flavours {LVT}
+set clock_period 1111
+
+# constraints
+set sdc_func constraints/vmu_slice.func.sdc
+set sdc_shift constraints/vmu_slice.shift.sdc
+
+# floorplan
+set utilization 0.53
+set core_rows 180
+set core_margin 0.54
+set top_layer M6
+set macro_script flow/scripts/slice_macros.tcl
+set pin_script flow/scripts/slice_pins.tcl
+set grid_script flow/scripts/slice_grid.tcl
+
+# The SRAM keep-out is wider across (x) than along (y) because the 139 pins on its side edge and their hold
+# buffers are reached through it.
+set macro_halo {2.16 0.54}
+set tap_distance 25
+
+# power grid
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# placement
+set place_density 0.60
+set scan_chains 2
