@@ -1,0 +1,86 @@
+THREADS ?= 8
+export THREADS
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit
+SIGNOFF := signoff run
+
+.DEFAULT_GOAL := all
+all: vmu_slice-place paca_vmu-netlist
+
+-include tb/sim.mk
+-include model/model.mk
+
+# Stamps hold a hash of each stage's inputs and change only with that content, because a checkout lays its
+# files down with new dates while build/ is kept.
+build/%/1_synth.stamp: FORCE
+	@tclsh flow/scripts/stamp.tcl $* synth $@
+
+build/%/2_floorplan.stamp: build/%/1_synth.odb FORCE
+	@tclsh flow/scripts/stamp.tcl $* floorplan $@ $<
+
+build/%/3_place.stamp: build/%/2_floorplan.odb FORCE
+	@tclsh flow/scripts/stamp.tcl $* place $@ $<
+
+# stages
+build/%/1_synth.v: build/%/1_synth.stamp
+	@mkdir -p build/$*/logs
+	LEVEL=$* yosys -q -l build/$*/logs/1_synth.log -c flow/scripts/synth.tcl
+
+build/%/1_synth.odb: build/%/1_synth.v
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/1_synth_db.log flow/scripts/synth_db.tcl > /dev/null
+
+build/%/2_floorplan.odb: build/%/2_floorplan.stamp
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/2_floorplan.log flow/scripts/floorplan.tcl > /dev/null
+
+build/%/3_place.odb: build/%/3_place.stamp
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/3_place.log flow/scripts/place.tcl > /dev/null
+	klayout -zz -rd def_file=build/$*/3_place.def -rd image_file=build/$*/reports/3_place.png \
+	  -rd width=1600 -rd height=520 -r flow/scripts/image.py
+
+%-netlist: build/%/1_synth.v ;
+%-synth: build/%/1_synth.odb ;
+%-floorplan: build/%/2_floorplan.odb ;
+%-place: build/%/3_place.odb ;
+
+# floorplan and scan targets of the placed slice
+check-vmu_slice: build/vmu_slice/3_place.odb
+	LEVEL=vmu_slice FLOORPLAN=build/vmu_slice/2_floorplan.odb PLACED=$< $(OPENROAD) flow/scripts/check.tcl
+
+# Expected to fail: the same check on a copy of the placed slice with one SRAM turned by 90 degrees.
+check-vmu_slice-turned: build/vmu_slice/3_place.odb
+	@mkdir -p build/vmu_slice/check
+	SOURCE=$< TURNED=build/vmu_slice/check/turned.odb $(OPENROAD) flow/scripts/turn_macro.tcl > /dev/null
+	LEVEL=vmu_slice FLOORPLAN=build/vmu_slice/2_floorplan.odb PLACED=build/vmu_slice/check/turned.odb \
+	  $(OPENROAD) flow/scripts/check.tcl
+
+# early sign-off: constraints and taps of the placed slice, constraints of the top netlist
+early-vmu_slice: build/vmu_slice/3_place.odb
+	$(SIGNOFF) signoff/vmu_slice.toml --early $<
+
+early-paca_vmu: build/paca_vmu/1_synth.v
+	$(SIGNOFF) signoff/paca_vmu.toml --early $<
+
+signoff-bench:
+	$(SIGNOFF) signoff/paca_vmu.toml --only lock,design,bench
+
+CI_CHECKS += signoff-bench vmu_slice-place check-vmu_slice early-vmu_slice early-paca_vmu
+CI_FAULTS += check-vmu_slice-turned
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$check failed"; fi; \
+	done; \
+	for fault in $(CI_FAULTS); do \
+	  if $(MAKE) --no-print-directory $$fault; then failed=$$((failed + 1)); echo "ci: $$fault passed on a bad input"; \
+	  else passed=$$((passed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+FORCE:
+
+.SECONDARY:
+.PHONY: all ci signoff-bench check-vmu_slice check-vmu_slice-turned early-vmu_slice early-paca_vmu FORCE
