@@ -121,7 +121,8 @@ Every load vector causes exactly one response, in the order in which the loads w
 intervenes. A response raises ``ld_valid`` for one cycle with ``ld_tag`` equal to the load's ``req_tag``. Lane l of
 ``ld_data`` is the lane's word with its disabled elements zero, or zero for an inactive lane. ``ld_tag`` and
 ``ld_data`` keep their values in cycles without a response. ``ld_tag`` is zero after reset, and ``ld_data`` is
-unspecified after reset until the first response. Store vectors cause no response.
+unspecified after reset until the first response. While reset is being taken (from the edge after ``rst_n`` is
+first sampled low until the registers are cleared), both are unspecified. Store vectors cause no response.
 
 Timing at the ports
 -------------------

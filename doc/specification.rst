@@ -282,6 +282,10 @@ therefore reset at the same edge.
    * - f+4
      - the first transfer can be accepted
 
+While the synchronized reset is asserted, ``ld_valid`` is low and ``ld_tag`` and ``ld_data`` are unspecified,
+because a response that was due at edge e+1 or e+2 still loads them before the tree clears its registers. From
+edge e+3 ``ld_tag`` is zero.
+
 Reset discards all work in flight, whatever its age. Every load that has not raised ``ld_valid`` by edge e is
 lost, and no response appears for it. A store vector that has not retired may be partly performed. Each of its
 lanes' words holds either its value before the store or its value after it, decided per lane by whether its SRAM
