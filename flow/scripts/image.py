@@ -19,12 +19,9 @@ view.clear_layers()
 
 # layer, fill, frame, dither pattern (0 solid, 1 hollow)
 styles = [
-    ("OUTLINE", 0x4a5568, 0x9aa5b1, 1),
-    ("M4.OBS", 0x2b6cb0, 0x63b3ed, 0),
-    ("M5", 0x38a169, 0x38a169, 1),
+    ("OUTLINE", 0x4a5568, 0x4a5568, 1),
+    ("M4.OBS", 0x2b6cb0, 0x2b6cb0, 0),
     ("M5.PIN", 0xe53e3e, 0xe53e3e, 0),
-    ("M4.PIN", 0xd69e2e, 0xd69e2e, 0),
-    ("M6.PIN", 0xd69e2e, 0xd69e2e, 0),
 ]
 layout = view.cellview(0).layout()
 for name, fill, frame, dither in styles:
