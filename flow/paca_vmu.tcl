@@ -10,7 +10,7 @@ close $channel
 set black_boxes {vmu_slice}
 set macros {fakeram_256x64}
 set flavours {LVT SLVT}
-set map_flavours {LVT}
+set map_flavours {LVT SLVT}
 set clock_period 1111
 
 # constraints

@@ -22,7 +22,9 @@ switch $stage {
     error "no inputs known for stage $stage"
   }
 }
-lappend files {*}[lsort [glob constraints/$design.*]]
+if {$stage ne "synth"} {
+  lappend files {*}[lsort [glob constraints/$design.*]]
+}
 
 set digest [exec sha256sum {*}$files]
 append digest "threads $::env(THREADS)\n$tool\n"

@@ -83,13 +83,28 @@ insbuf -buf $buffer_cell A Y
 opt_clean -purge
 check -assert -mapped
 
-# reports
+# first synthesis counts, without macros and black boxes
 set stat_arguments {}
 foreach file [glob $build/lib/*.lib] {
   lappend stat_arguments -liberty $file
 }
 tee -o $build/reports/1_synth_stat.txt stat {*}$stat_arguments
-set flops [llength [split [string trim [tee -q -s result.string select -list t:DFF* t:SDF*]] "\n"]]
-puts "synthesis flops: $flops"
+proc count {selection} {
+  lindex [tee -q -s result.string select -count $selection] 0
+}
+set all [count t:*_ASAP7_75t_*]
+set flops [count t:DFF*]
+set slvt [count t:*_ASAP7_75t_SL]
+set area 0.0
+foreach line [split [tee -q -s result.string stat {*}$stat_arguments t:*_ASAP7_75t_*] "\n"] {
+  regexp {Chip area for module .*: ([0-9.]+)} $line -> area
+}
+set channel [open $build/reports/1_synth.txt w]
+puts $channel "cells $all"
+puts $channel "flops $flops"
+puts $channel [format "cell_area_um2 %.1f" $area]
+puts $channel [format "slvt_share %.3f" [expr {$slvt / double($all)}]]
+close $channel
+puts "synthesis: $all cells, $flops flops, [format %.1f $area] um2, $slvt SLVT"
 
 write_verilog -noexpr -noattr -nohex -nodec $build/1_synth.v
