@@ -151,6 +151,8 @@ module paca_vmu_tb;
   logic         sampled_ready;
   logic [4:0]   row_fold [256];
   logic [5:0]   next_tag;
+  logic [5:0]   empty_tags[$];
+  int           empty_edges[$];
 
   task automatic finish_run();
     if (errors == 0 && model_errors == 0) $display("BENCH PASS");
@@ -388,6 +390,22 @@ module paca_vmu_tb;
   task automatic expect_latency(input logic [5:0] tag, input int latency, input string name);
     if (latency_of_tag[tag] != latency)
       error($sformatf("%s: load %0d took %0d cycles, expected %0d", name, tag, latency_of_tag[tag], latency));
+  endtask
+
+  task automatic send_empty_load();
+    clear_lanes();
+    empty_tags.push_back(next_tag);
+    send_load();
+    empty_edges.push_back(accept_edge);
+  endtask
+
+  task automatic check_empty_loads();
+    while (empty_tags.size() != 0) begin
+      if (response_edge_of_tag[empty_tags[0]] <= empty_edges[0])
+        error($sformatf("load %0d with every lane inactive returned no response", empty_tags[0]));
+      void'(empty_tags.pop_front());
+      void'(empty_edges.pop_front());
+    end
   endtask
 
   task automatic random_lanes(input int banks, input int rows, input int masked_share);
@@ -727,19 +745,14 @@ module paca_vmu_tb;
           spread(i, i % 4, 4'b1111);
           send_load();
         end
-        1: begin
-          clear_lanes();
-          send_load();
-        end
+        1: send_empty_load();
         2: begin
           clear_lanes();
           send_store();
         end
         4: begin
-          clear_lanes();
-          send_load();
-          clear_lanes();
-          send_load();
+          send_empty_load();
+          send_empty_load();
         end
         default: begin
           spread(i, (i + 1) % 4, 4'b1111);
@@ -751,17 +764,15 @@ module paca_vmu_tb;
     // all-inactive vectors behind a 16-way conflict
     for (int l = 0; l < LANES; l++) set_lane(l, 3, l % 4, 4'b1111);
     send_store();
-    clear_lanes();
-    send_load();
+    send_empty_load();
     clear_lanes();
     send_store();
-    clear_lanes();
-    send_load();
+    send_empty_load();
     for (int l = 0; l < LANES; l++) set_lane(l, 3, (l + 2) % 4, 4'b1111);
     send_load();
-    clear_lanes();
-    send_load();
+    send_empty_load();
     drain();
+    check_empty_loads();
 
     // partly inactive loads after full loads filled the same reorder-buffer entries
     for (int pass = 0; pass < 3; pass++) begin
@@ -848,6 +859,15 @@ module paca_vmu_tb;
       if (accept_edge != release_edge + 4) error("first access after an idle reset was not taken at once");
     end
     drain();
+
+    // every arbiter pointer starts at lane 0, so lane 15 writes last
+    reset_now(2);
+    for (int bank = 0; bank < 32; bank++) begin
+      for (int l = 0; l < LANES; l++) set_lane(l, bank, 7, 4'b1111);
+      send_store();
+    end
+    drain();
+    read_rows(7, 1);
     fill(0, 16);
 
     // at every phase of a full store, a masked store and a load
