@@ -38,3 +38,4 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # placement
 set place_density 0.60
 set scan_chains 2
+set stitch_script flow/scripts/scan_stitch.tcl

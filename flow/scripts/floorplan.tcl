@@ -31,15 +31,21 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_area [expr {$flops * ([$scan_master getWidth] - [$flop_master getWidth]) * [$flop_master getHeight] / double($dbu * $dbu)}]
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {($cell_area + $scan_area + $macro_area) / $utilization / $core_height}]
 
-# The die width is a multiple of 0.432 um, which is on the site grid and on every routing pitch up to M5.
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+# A level that gives its die in the settings keeps it, otherwise the outline is solved at the utilization.
+if {![info exists die_area]} {
+  set core_height [expr {$core_rows * $row_height}]
+  set core_width [expr {($cell_area + $scan_area + $macro_area) / $utilization / $core_height}]
+
+  # The die width is a multiple of 0.432 um, which is on the site grid and on every routing pitch up to M5.
+  set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  set die_area [list 0 0 $die_width $die_height]
+}
+lassign $die_area die_x0 die_y0 die_width die_height
+initialize_floorplan -site asap7sc7p5t -die_area $die_area \
+  -core_area [list [expr {$die_x0 + $core_margin}] [expr {$die_y0 + $core_margin}] \
+    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_placement -timing_driven -density $place_density
 
 # scan chains
-source flow/scripts/scan_stitch.tcl
+source $stitch_script
 
 # An endpoint left without a constraint fails the stage.
 sta::redirect_string_begin

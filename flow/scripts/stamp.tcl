@@ -15,7 +15,7 @@ switch $stage {
     set tool [exec openroad -version]
   }
   place {
-    lappend files flow/scripts/load.tcl flow/scripts/scan_stitch.tcl
+    lappend files flow/scripts/load.tcl $stitch_script
     set tool [exec openroad -version]
   }
   default {
