@@ -45,7 +45,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/vmu_ref_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "vmu_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/paca_vmu.tcl", "sdc": ["constraints/paca_vmu.func.sdc"]},
   "goal": {"figure": "bench_vectors_per_cycle", "claimed": null},

@@ -19,7 +19,7 @@ sdc = ["constraints/paca_vmu.shift.sdc"]
 name = ["*"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.560]
-driver = "BUFx4_ASAP7_75t_R"
+driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[macro]]

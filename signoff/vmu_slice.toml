@@ -15,6 +15,39 @@ sdc = ["constraints/vmu_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/vmu_slice.shift.sdc"]
 
+[[timing.port]]
+name = ["lane_*"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["grant_*", "ret_*", "emit_*"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["rst_n", "scan_in*"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["rd_bus*"]
+input_ns = [0.0, 0.561]
+
+[[timing.port]]
+name = ["rd_local*"]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["ld_data*", "scan_out*"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
