@@ -81,8 +81,38 @@ Bank count
 ~~~~~~~~~~
 
 The bank count was the sizing choice of the plan: 32 banks of 256 x 64, or 16 banks of 256 x 128 if the first
-synthesis ran over the estimated size. The first synthesis of the full design chose 32. The figures are in the
-run record of the first synthesis and in the README, and the planned size below follows them.
+synthesis ran over the estimated size. The first synthesis of the full design came in well under the estimate, so
+the design keeps 32 banks, the most that is accepted. The planned size is corrected to the synthesized counts below.
+They exclude the SRAMs and, at the top, the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimated cells
+     - Synthesized cells
+     - Flops
+     - Cell area (um2)
+   * - ``vmu_slice``, each of eight
+     - 24,000
+     - 10,426
+     - 1,248
+     - 1,348
+   * - ``paca_vmu`` top logic
+     - 17,000
+     - 43,380
+     - 9,199
+     - 5,584
+   * - whole block
+     - 209,000
+     - 126,788
+     - 19,183
+     - 16,368
+
+The slice is smaller than estimated because its selects map to few wide AND-OR cells. The top is larger, because
+the four payload entries and the 16 issue registers hold 6,456 flops and the 32 arbiters take about 9,000 cells.
+Placement, scan and the clock tree add to these counts. The figures come from the first synthesis run (run
+records 01 and 04).
 
 Pipeline
 --------
@@ -409,9 +439,23 @@ Derived sizes
    * - M7 tracks needed over the column
      - 2,048
      - the read-data bits; the request bus runs over the strip
+   * - slice outline
+     - 166.32 x 49.68 um
+     - 1,348 um2 of cells, 91 um2 of scan growth and 2,809 um2 of SRAM at 52.9%, 180 rows
+   * - M7 tracks over a slice
+     - 2,598
+     - 166.3 um at 64 nm; the read data and the power columns take about 83%
+   * - slice column
+     - 501.4 um tall
+     - eight slices, seven channels and two margins
+   * - die
+     - about 418 x 501 um
+     - 1.2 times as tall as wide
+   * - top strip
+     - about 241 um wide
+     - the die width less the column and its east margin
 
-The slice outline, die outline, channel widths and M7 track count at the first placement are recorded in the run
-records and copied here when the floorplan is fixed.
+The die, channels and strip are set by the first top floorplan and recorded in its run record.
 
 Budgets
 ~~~~~~~
