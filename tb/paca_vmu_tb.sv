@@ -408,9 +408,9 @@ module paca_vmu_tb;
     end
   endtask
 
-  task automatic random_lanes(input int banks, input int rows, input int masked_share);
+  task automatic random_lanes(input int first_bank, input int banks, input int rows, input int masked_share);
     for (int l = 0; l < LANES; l++) begin
-      set_lane(l, random_below(banks), random_below(rows), 4'b1111);
+      set_lane(l, (first_bank + random_below(banks)) % 32, random_below(rows), 4'b1111);
       if (random_below(100) < masked_share) set_enable(l, 4'(random_next()));
     end
   endtask
@@ -576,7 +576,7 @@ module paca_vmu_tb;
 
     // random mix of masked stores and loads
     for (int i = 0; i < 60; i++) begin
-      random_lanes(6, 4, 70);
+      random_lanes(4 * (i / 8), 6, 4, 70);
       if (random_below(3) == 0) send_load();
       else send_store();
     end
@@ -641,8 +641,8 @@ module paca_vmu_tb;
 
     // store-load, load-store and store-store on one word, the word lane at each place
     for (int place = 0; place < LANES; place++) begin
-      word_bank = 4 + place % 8;
       for (int pair = 0; pair < 4; pair++) begin
+        word_bank = (2 * place + pair) % 32;
         clear_lanes();
         for (int k = 0; k < 3; k++) set_lane((place + k) % 16, word_bank, k, 4'b1111);
         if (pair == 3) for (int k = 0; k < 3; k++) set_enable((place + k) % 16, masked_enable());
@@ -650,7 +650,7 @@ module paca_vmu_tb;
         else send_store();
         clear_lanes();
         set_lane((place + 5) % 16, word_bank, place % 3, 4'b1111);
-        set_lane((place + 9) % 16, word_bank + 8, 0, 4'b1111);
+        set_lane((place + 9) % 16, (word_bank + 8) % 32, 0, 4'b1111);
         if (pair == 3) set_enable((place + 5) % 16, masked_enable());
         if (pair == 0) send_load();
         else send_store();
@@ -672,8 +672,8 @@ module paca_vmu_tb;
     end
 
     // random pairs crowded on two banks and two rows
-    for (int i = 0; i < 80; i++) begin
-      random_lanes(2, 2, 30);
+    for (int i = 0; i < 96; i++) begin
+      random_lanes(2 * (i / 6), 2, 2, 30);
       for (int l = 0; l < LANES; l++) if (random_below(3) == 0) set_enable(l, 4'b0000);
       if (random_below(2) == 0) send_load();
       else send_store();
@@ -726,7 +726,7 @@ module paca_vmu_tb;
     // random vectors with packets among them
     for (int i = 0; i < 80; i++) begin
       if (random_below(8) == 0) send_config(random_below(4) == 0 ? 40'd0 : 40'(random_next()));
-      random_lanes(32, 4, 15);
+      random_lanes(0, 32, 4, 15);
       if (random_below(2) == 0) send_load();
       else send_store();
     end
@@ -791,7 +791,7 @@ module paca_vmu_tb;
 
     // random vectors with many inactive lanes
     for (int i = 0; i < 80; i++) begin
-      random_lanes(12, 4, 10);
+      random_lanes(0, 12, 4, 10);
       for (int l = 0; l < LANES; l++) if (random_below(10) < 4) set_enable(l, 4'b0000);
       if (random_below(5) == 0) stage_enable = '0;
       if (random_below(2) == 0) send_load();
@@ -896,6 +896,24 @@ module paca_vmu_tb;
     end
     drain();
 
+    // on either side of the SRAM write edge, on every bank
+    for (int phase = 0; phase <= 2; phase++) begin
+      for (kind = 0; kind < 2; kind++) begin
+        for (int half = 0; half < 2; half++) begin
+          drain();
+          start = cycle + 3;
+          schedule_reset(start + phase, 2);
+          wait_until(start);
+          spread(16 * half, 9 + phase, 4'b1111);
+          if (kind == 1) for (int l = 0; l < LANES; l++) set_enable(l, masked_enable());
+          send_store();
+          drain();
+          spread(16 * half, 9 + phase, 4'b1111);
+          send_load();
+        end
+      end
+    end
+
     // during a long 16-lane conflict store, full and masked
     for (int pass = 0; pass < 6; pass++) begin
       drain();
@@ -915,7 +933,7 @@ module paca_vmu_tb;
       schedule_reset(cycle + 2 + random_below(6), 2 + random_below(3));
       for (int i = 0; i < 12; i++) begin
         if (i == 3) send_config(40'(random_next()));
-        random_lanes(32, 16, 20);
+        random_lanes(0, 32, 16, 20);
         if (random_below(2) == 0) send_load();
         else send_store();
       end
@@ -942,7 +960,7 @@ module paca_vmu_tb;
     fill(0, 8);
     for (int i = 0; i < 120; i++) begin
       if (i == 60) schedule_reset(cycle + random_below(8), 2);
-      random_lanes(8, 8, 20);
+      random_lanes(0, 8, 8, 20);
       if (random_below(2) == 0) send_load();
       else send_store();
     end
@@ -973,7 +991,7 @@ module paca_vmu_tb;
     for (int pass = 0; pass < 3; pass++) begin
       fill(0, 4);
       for (int i = 0; i < 10; i++) begin
-        random_lanes(16, 4, 20);
+        random_lanes(0, 16, 4, 20);
         if (random_below(2) == 0) send_load();
         else send_store();
       end
@@ -989,7 +1007,7 @@ module paca_vmu_tb;
     end
     fill(0, 4);
     for (int i = 0; i < 40; i++) begin
-      random_lanes(16, 4, 20);
+      random_lanes(0, 16, 4, 20);
       if (random_below(2) == 0) send_load();
       else send_store();
     end
@@ -1006,7 +1024,7 @@ module paca_vmu_tb;
       if (random_below(4) == 0) wait_cycles(random_below(4));
       if (!req_ready && random_below(3) == 0) begin
         // an offer withdrawn while req_ready is low is never taken
-        random_lanes(32, 8, 0);
+        random_lanes(0, 32, 8, 0);
         present(1'b0, 1'b1);
         tick();
         req_valid = 1'b0;
@@ -1021,7 +1039,7 @@ module paca_vmu_tb;
         if (kind < 8) send_load();
         else send_store();
       end else begin
-        random_lanes(1 + random_below(32), 8, 25);
+        random_lanes(random_below(32), 1 + random_below(32), 8, 25);
         if (random_below(12) == 0) stage_enable = '0;
         if (kind < 55) send_load();
         else send_store();
