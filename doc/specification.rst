@@ -107,7 +107,7 @@ They exclude the SRAMs and, at the top, the slices.
      - 209,000
      - 126,788
      - 19,183
-     - 16,368
+     - 16,364
 
 The slice is smaller than estimated because its selects map to few wide AND-OR cells. The top is larger, because
 the four payload entries and the 16 issue registers hold 6,456 flops and the 32 arbiters take about 9,000 cells.
