@@ -12,6 +12,7 @@ set macros {fakeram_256x64}
 set flavours {LVT SLVT}
 set map_flavours {LVT SLVT}
 set clock_period 1111
+set separate_registers {top_reset_n slice_reset_n}
 
 # constraints
 set sdc_func constraints/paca_vmu.func.sdc

@@ -42,6 +42,16 @@ yosys proc
 select -set registers t:\$dff* %x:+\[Q\] t:\$dff* %d
 setattr -set keep 1 @registers
 
+# Flops with the same input are merged by opt, which would put every slice's reset on one flop. The registers
+# that the settings name are split into single-bit flops and kept apart.
+if {[info exists separate_registers]} {
+  foreach register $separate_registers {
+    select -assert-min 1 $design/w:$register %ci1:+\$dff\[Q\] t:\$dff %i
+    simplemap $design/w:$register %ci1:+\$dff\[Q\] t:\$dff %i
+    setattr -set keep 1 $design/w:$register %ci1:+\$_DFF_P_\[Q\] t:\$_DFF_P_ %i
+  }
+}
+
 # generic synthesis
 synth -top $design -flatten -noabc
 opt_clean -purge
