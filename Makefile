@@ -38,6 +38,24 @@ build/%/3_place.odb: build/%/3_place.stamp
 	klayout -zz -rd def_file=build/$*/3_place.def -rd image_file=build/$*/reports/3_place.png \
 	  -rd width=1600 -rd height=520 -r flow/scripts/image.py
 
+# Views of the slice for the top, one corner per session. They are written from the placed slice until the slice
+# is routed.
+SLICE_VIEWS := build/vmu_slice/views/vmu_slice.lef \
+  $(foreach corner,slow typical fast,build/vmu_slice/views/vmu_slice_$(corner).lib)
+
+build/vmu_slice/views.stamp: build/vmu_slice/3_place.odb FORCE
+	@tclsh flow/scripts/stamp.tcl vmu_slice place $@ $< flow/scripts/views.tcl
+
+build/vmu_slice/views/vmu_slice.lef: build/vmu_slice/views.stamp
+	LEVEL=vmu_slice VIEW=lef $(OPENROAD) -log build/vmu_slice/logs/views_lef.log flow/scripts/views.tcl > /dev/null
+
+build/vmu_slice/views/vmu_slice_%.lib: build/vmu_slice/views.stamp
+	LEVEL=vmu_slice VIEW=$* $(OPENROAD) -log build/vmu_slice/logs/views_$*.log flow/scripts/views.tcl > /dev/null
+
+build/paca_vmu/1_synth.odb: build/vmu_slice/views/vmu_slice.lef
+
+vmu_slice-views: $(SLICE_VIEWS) ;
+
 %-netlist: build/%/1_synth.v ;
 %-synth: build/%/1_synth.odb ;
 %-floorplan: build/%/2_floorplan.odb ;
@@ -83,4 +101,4 @@ ci:
 FORCE:
 
 .SECONDARY:
-.PHONY: all ci signoff-bench check-vmu_slice check-vmu_slice-turned early-vmu_slice early-paca_vmu FORCE
+.PHONY: all ci vmu_slice-views signoff-bench check-vmu_slice check-vmu_slice-turned early-vmu_slice early-paca_vmu FORCE

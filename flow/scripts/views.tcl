@@ -1,0 +1,39 @@
+set level $::env(LEVEL)
+set view $::env(VIEW)
+source flow/$level.tcl
+source flow/scripts/libraries.tcl
+set build build/$level
+file mkdir $build/views
+set_thread_count $::env(THREADS)
+
+# abstract
+if {$view eq "lef"} {
+  read_db $build/3_place.odb
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  exit
+}
+
+# A session reads one corner only. With several corners loaded, every model gets the slow clock to output.
+source $platform/liberty_suppressions.tcl
+set liberty(typical) [string map {_SS_ _TT_} $liberty(slow)]
+foreach file $liberty($view) {
+  read_liberty $file
+}
+read_db $build/3_place.odb
+
+# The constraints are read without their port drivers and loads. write_timing_model would add the clock
+# port's driving cell to every arc, and the output load to every table.
+rename ::set_driving_cell ::ignored_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_sdc $sdc_func
+rename ::set_driving_cell {}
+rename ::ignored_set_driving_cell ::set_driving_cell
+set_load 0 [all_outputs]
+
+# scan_en is released so that the model keeps its arcs for mode shift
+unset_case_analysis [get_ports scan_en]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib
