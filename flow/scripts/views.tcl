@@ -36,4 +36,19 @@ unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib
+set model $build/views/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $model
+
+# The arcs are timed with the slice's clock ideal, but the model still gives the clock gates' delay as its
+# clock tree path, which the top subtracts from every output arc while its own clock is ideal. Until the slice
+# has a clock tree, that path is zero.
+set channel [open $model]
+set text [read $channel]
+close $channel
+set pattern {(max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+}
+if {![regsub $pattern $text {\10.00000\20.00000} text]} {
+  error "$model: no clock tree path found"
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
