@@ -671,6 +671,22 @@ module paca_vmu_tb;
       send_store();
     end
 
+    // younger loads placed right after the pointer read the words of the older store's waiting lane, on every bank in either slot
+    for (int pass = 0; pass < 64; pass++) begin
+      word_bank = pass / 2;
+      clear_lanes();
+      set_lane(pass % 8, word_bank, 0, 4'b1111);
+      set_lane(pass % 8 + 8, word_bank, 1, 4'b1111);
+      send_store();
+      clear_lanes();
+      set_lane(pass % 8 + 1, word_bank, 1, 4'b1111);
+      set_lane((pass % 8 + 9) % 16, word_bank, 0, 4'b1111);
+      send_load();
+      clear_lanes();
+      set_lane(3, (word_bank + 16) % 32, 2, 4'b1111);
+      send_store();
+    end
+
     // random pairs crowded on two banks and two rows
     for (int i = 0; i < 96; i++) begin
       random_lanes(2 * (i / 6), 2, 2, 30);
