@@ -106,7 +106,7 @@ module paca_vmu_tb;
     end
   end
 
-  // pseudo-random numbers, own generator so that every simulator draws the same
+  // own generator, so that every simulator and netlist run draws the same
   logic [63:0] random_state;
 
   function automatic logic [63:0] random_next();
@@ -197,6 +197,8 @@ module paca_vmu_tb;
     end
     sampled_ready = req_ready;
 
+    // ld_valid is forced low two edges before the registers reset, so a load emitted in between
+    // may or may not move ld_tag. Either value is accepted there, and ld_data is not judged.
     if (tag_known) begin
       if (tag_either) begin
         if (ld_tag !== expected_tag && ld_tag !== tag_held)
@@ -671,7 +673,7 @@ module paca_vmu_tb;
       send_store();
     end
 
-    // younger loads placed right after the pointer read the words of the older store's waiting lane, on every bank in either slot
+    // younger loads next after the pointer, every bank and slot
     for (int pass = 0; pass < 64; pass++) begin
       word_bank = pass / 2;
       clear_lanes();

@@ -70,7 +70,6 @@ module vmu_ref_model (
   int          slot_entry [2];
   logic [1:0]  slot_rob [2];
   int unsigned slot_id [2];
-  int          slot_accept [2];
   logic        slot_prompt [2];
 
   logic [3:0] pointer [BANKS];
@@ -378,7 +377,6 @@ module vmu_ref_model (
       slot_entry[0] = slot_entry[1];
       slot_rob[0] = slot_rob[1];
       slot_id[0] = slot_id[1];
-      slot_accept[0] = slot_accept[1];
       slot_prompt[0] = slot_prompt[1];
       slot_valid[1] = 1'b0;
     end
@@ -405,7 +403,6 @@ module vmu_ref_model (
       slot_entry[slot] = head;
       slot_rob[slot] = rob_count;
       slot_id[slot] = entry_order[head];
-      slot_accept[slot] = entry_accept[head];
       slot_prompt[slot] = slot == 0 && entry_accept[head] == edge_count - 1;
       if (!entry_store[head]) awaiting[rob_count].push_back(entry_order[head]);
       rob_count = rob_count + 2'd1;
