@@ -127,9 +127,12 @@ first sampled low until the registers are cleared), both are unspecified. Store 
 Timing at the ports
 -------------------
 
-A load accepted at edge 0 that meets no conflict raises ``ld_valid`` at edge 7. The worst case is bounded only by
-the traffic ahead of it: a vector whose 16 lanes hit one bank needs 16 arbitration cycles. With ``req_valid`` held
-high, one vector is accepted in every cycle while no vector meets a conflict.
+A load accepted at edge 0 into an empty replay queue that meets no conflict raises ``ld_valid`` at edge 7. A load
+that follows, back to back, a vector that met a conflict enters as the younger vector and retires one edge after
+it, so it raises ``ld_valid`` at edge 8 even when none of its own lanes loses, and so does every load behind it
+while ``req_valid`` stays high. Otherwise the latency is bounded only by the traffic ahead: a vector whose 16 lanes
+hit one bank needs 16 arbitration cycles. With ``req_valid`` held high, one vector is accepted in every cycle while
+no vector meets a conflict.
 
 Configuration register
 ----------------------

@@ -189,7 +189,7 @@ Ingress and payload entries
    loop state is written from its hash: per lane the bank, a pending bit equal to "enables not all zero", and a
    masked bit equal to "store, and enables neither all zero nor all one". The slot also holds the store bit, the tag,
    the payload entry number and the vector's reorder-buffer entry number, which is a two-bit count of vectors
-   that have entered a slot since reset.
+   that had entered a slot since reset before this one (zero for the first).
 
 Hash
 ~~~~
@@ -250,6 +250,9 @@ Latency
 A vector sampled at edge 0 with no conflict enters a slot at edge 1, is granted and retires at edge 2, and is
 emitted at edge 7. A lane that loses to another lane, to the store-order mask or to a reserved bank has met a
 conflict. A load that follows a masked store onto the same bank in the next cycle is therefore emitted at edge 8.
+Once a conflict has filled both slots, a stream that keeps ``req_valid`` high keeps them full, and each following
+vector retires one edge after the one ahead of it, so its loads are emitted at edge 8. This is still within the
+requirement of 8 cycles. The workload run shows it on nearly every load.
 
 Ordering
 ~~~~~~~~
