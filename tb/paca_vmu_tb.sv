@@ -452,6 +452,20 @@ module paca_vmu_tb;
     end
     drain();
     $display("FIGURE vectors_per_cycle %0.4f", 2000.0 / real'(last_edge - first_edge + 1));
+
+    // partial loads on every bank
+    // these follow the measured window because the mix is fixed, and the slice is checked through this
+    // run alone. Every element of the stored words is non-zero, so a disabled one must read back as zero.
+    for (int half = 0; half < 2; half++) begin
+      spread(16 * half, 0, 4'b1111);
+      stage_data |= {LANES{64'h0001_0001_0001_0001}};
+      send_store();
+    end
+    for (int n = 0; n < 32; n++) begin
+      spread(n, 0, 4'(n));
+      send_load();
+    end
+    drain();
   endtask
 
   // conflicts up to every lane on one bank
