@@ -396,6 +396,8 @@ Addresses are taken modulo 8,192 words. The kind, k, the base and the gather add
 testbench's own pseudo-random generator with a fixed seed. The configuration packet loads matrix rows 0x96, 0x4B,
 0xA5, 0xD2 and 0x69 (rows 0 to 4). Under this matrix every power-of-two stride up to 512 words from a base aligned
 to 16 strides maps the 16 lanes to 16 different banks. The requirement is an average of 0.85 vectors per cycle.
+After the figure is taken, the run stores row 0 on every bank and loads it with every enable pattern on every
+bank. These transfers lie outside the measured window.
 
 Physical plan
 -------------
