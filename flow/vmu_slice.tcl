@@ -39,3 +39,21 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set place_density 0.60
 set scan_chains 2
 set stitch_script flow/scripts/scan_stitch.tcl
+
+# clock tree
+# Each SRAM clock pin hangs on the register tree behind its own buffer.
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set setup_margin 10
+
+# The 6 ps hold margin covers what a slice loses in flat timing at the top (4 to 6 ps). The SRAM's own 50 ps
+# hold comes from its Liberty view.
+set hold_margin 6
+
+# routing
+set route_adjustment 0.25
+set route_setup_floor -30
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

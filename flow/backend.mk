@@ -1,0 +1,41 @@
+# Clock tree, routing and the final layout. These stages run with six threads, and their stamps record that
+# count, so a run with the placement's eight never reuses them.
+BACKEND_THREADS := 6
+BACKEND := THREADS=$(BACKEND_THREADS)
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+build/%/4_cts.stamp: build/%/3_place.odb FORCE
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/cts.tcl flow/scripts/stage_reports.tcl
+
+build/%/5_route.stamp: build/%/4_cts.odb FORCE
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/route.tcl flow/scripts/stage_reports.tcl
+
+build/%/6_final.stamp: build/%/5_route.odb FORCE
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/final.tcl flow/scripts/stage_reports.tcl
+
+build/%/4_cts.odb: build/%/4_cts.stamp
+	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/4_cts.log flow/scripts/cts.tcl > /dev/null
+
+build/%/5_route.odb: build/%/5_route.stamp
+	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_route.log flow/scripts/route.tcl > /dev/null
+
+build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
+
+build/%/6_final.odb: build/%/6_final.stamp
+	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/6_final.log flow/scripts/final.tcl > /dev/null
+
+build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.py flow/scripts/route_image.py
+	klayout -zz -rd platform=$(ASAP7) -rd def_file=build/$*/6_final.def -rd gds_file=$@ -rd top=$* \
+	  -r flow/scripts/gds.py > build/$*/logs/6_gds.log
+	klayout -zz -rd gds_file=$@ -rd image_file=build/$*/reports/6_final.png -rd width=1600 -rd height=520 \
+	  -r flow/scripts/route_image.py
+
+%-cts: build/%/4_cts.odb ;
+%-route: build/%/5_route.odb ;
+%-final: build/%/6_final.gds ;
+
+# whole sign-off of the routed slice
+signoff-vmu_slice: build/vmu_slice/6_final.gds
+	$(SIGNOFF) signoff/vmu_slice.toml --out build/signoff/vmu_slice
+
+.PHONY: signoff-vmu_slice
