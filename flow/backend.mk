@@ -10,7 +10,10 @@ build/%/4_cts.stamp: build/%/3_place.odb FORCE
 build/%/5_route.stamp: build/%/4_cts.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/route.tcl flow/scripts/stage_reports.tcl
 
-build/%/6_final.stamp: build/%/5_route.odb FORCE
+build/%/5_eco.stamp: build/%/5_route.odb FORCE
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl
+
+build/%/6_final.stamp: build/%/5_eco.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/final.tcl flow/scripts/stage_reports.tcl
 
 build/%/4_cts.odb: build/%/4_cts.stamp
@@ -18,6 +21,11 @@ build/%/4_cts.odb: build/%/4_cts.stamp
 
 build/%/5_route.odb: build/%/5_route.stamp
 	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_route.log flow/scripts/route.tcl > /dev/null
+
+# A timing ECO on the routed database, from parasitics extracted in a session of their own.
+build/%/5_eco.odb: build/%/5_eco.stamp
+	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
+	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_eco.log flow/scripts/eco.tcl > /dev/null
 
 build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
 
@@ -32,6 +40,7 @@ build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.py flow/scripts/route_
 
 %-cts: build/%/4_cts.odb ;
 %-route: build/%/5_route.odb ;
+%-eco: build/%/5_eco.odb ;
 %-final: build/%/6_final.gds ;
 
 # whole sign-off of the routed slice
