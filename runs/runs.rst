@@ -1,8 +1,9 @@
 Runs
 ====
 
-Figures at SS with estimated wires and ideal clocks, hold at FF. Area is the placed design area with SRAMs and
-taps. No run has been routed, so no DRC count exists yet.
+Figures at SS with estimated wires and ideal clocks, hold at FF. Routed runs give sign-off's figures on
+extracted wires with the clock tree, and the sign-off DRC count. Area is the placed design area with SRAMs and
+taps.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +53,12 @@ taps. No run has been routed, so no DRC count exists yet.
      - not routed
      - not run
      - 5,584 (cells only)
+   * - `06 <06_slice_first_signoff.rst>`_
+     - ``vmu_slice``
+     - sign-off
+     - -13.7
+     - -38.2
+     - -1.9
+     - 0
+     - 0
+     - 4,525
