@@ -10,6 +10,7 @@ all: vmu_slice-place paca_vmu-netlist
 
 -include tb/sim.mk
 -include model/model.mk
+-include flow/backend.mk
 
 # Stamps hold a hash of each stage's inputs and change only with that content, because a checkout lays its
 # files down with new dates while build/ is kept.
@@ -56,6 +57,24 @@ build/paca_vmu/1_synth.odb: build/vmu_slice/views/vmu_slice.lef
 
 vmu_slice-views: $(SLICE_VIEWS) ;
 
+# The top places with its own stage script, which also reads the slice models, and takes a first global route.
+build/paca_vmu/3_place.stamp: build/paca_vmu/2_floorplan.odb FORCE
+	@tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_place.tcl flow/scripts/top_report.tcl \
+	  $(SLICE_VIEWS)
+
+build/paca_vmu/3_place.odb: build/paca_vmu/3_place.stamp
+	LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/3_place.log flow/scripts/top_place.tcl > /dev/null
+	klayout -zz -rd def_file=build/paca_vmu/3_place.def -rd image_file=build/paca_vmu/reports/3_place.png \
+	  -rd width=520 -rd height=624 -r flow/scripts/top_image.py
+
+build/paca_vmu/3_groute.stamp: build/paca_vmu/3_place.odb FORCE
+	@tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_groute.tcl
+
+build/paca_vmu/reports/3_groute.txt: build/paca_vmu/3_groute.stamp
+	LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/3_groute.log flow/scripts/top_groute.tcl > /dev/null
+
+paca_vmu-groute: build/paca_vmu/reports/3_groute.txt ;
+
 %-netlist: build/%/1_synth.v ;
 %-synth: build/%/1_synth.odb ;
 %-floorplan: build/%/2_floorplan.odb ;
@@ -71,6 +90,15 @@ check-vmu_slice-turned: build/vmu_slice/3_place.odb
 	SOURCE=$< TURNED=build/vmu_slice/check/turned.odb $(OPENROAD) flow/scripts/turn_macro.tcl > /dev/null
 	LEVEL=vmu_slice FLOORPLAN=build/vmu_slice/2_floorplan.odb PLACED=build/vmu_slice/check/turned.odb \
 	  $(OPENROAD) flow/scripts/check.tcl
+
+# floorplan items of the placed top, and the same on a copy with one slice turned, which must fail
+check-paca_vmu: build/paca_vmu/3_place.odb
+	LEVEL=paca_vmu PLACED=$< $(OPENROAD) flow/scripts/check.tcl
+
+check-paca_vmu-turned: build/paca_vmu/3_place.odb
+	@mkdir -p build/paca_vmu/check
+	SOURCE=$< TURNED=build/paca_vmu/check/turned.odb $(OPENROAD) flow/scripts/turn_macro.tcl > /dev/null
+	LEVEL=paca_vmu PLACED=build/paca_vmu/check/turned.odb $(OPENROAD) flow/scripts/check.tcl
 
 # early sign-off: constraints and taps of the placed slice, constraints of the top netlist
 early-vmu_slice: build/vmu_slice/3_place.odb
@@ -101,4 +129,4 @@ ci:
 FORCE:
 
 .SECONDARY:
-.PHONY: all ci vmu_slice-views signoff-bench check-vmu_slice check-vmu_slice-turned early-vmu_slice early-paca_vmu FORCE
+.PHONY: all ci vmu_slice-views paca_vmu-groute signoff-bench check-vmu_slice check-vmu_slice-turned check-paca_vmu check-paca_vmu-turned early-vmu_slice early-paca_vmu FORCE

@@ -17,3 +17,55 @@ set separate_registers {top_reset_n slice_reset_n}
 # constraints
 set sdc_func constraints/paca_vmu.func.sdc
 set sdc_shift constraints/paca_vmu.shift.sdc
+
+# floorplan
+# The slice pitch is a multiple of 8.64 um, the least common multiple of the row height and the M4 and M6
+# pitches, so that every slice sits on the same rows and pin tracks. The channels take the rest of the pitch,
+# and the margins and the gap east of the column are one such unit.
+set slice_lef build/vmu_slice/views/vmu_slice.lef
+set slice_grid 8.64
+set channel_min 10.0
+set die_aspect 1.2
+set core_margin 0.54
+set top_layer M7
+set macro_script flow/scripts/top_macros.tcl
+set pin_script flow/scripts/top_pins.tcl
+set grid_script flow/scripts/top_grid.tcl
+set macro_halo {0.54 0.54}
+set tap_distance 25
+
+# The outline needs the slice's abstract, which exists from the synthesized database on.
+if {[file exists $slice_lef]} {
+  set lef [open $slice_lef]
+  regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [read $lef] -> slice_width slice_height
+  close $lef
+  set slice_pitch [expr {ceil(($slice_height + $channel_min) / $slice_grid) * $slice_grid}]
+  set die_height [format %.3f [expr {8 * $slice_pitch - $slice_pitch + $slice_height + 2 * $slice_grid}]]
+  set die_width [format %.3f [expr {ceil($die_height / $die_aspect / 0.432 - 1e-6) * 0.432}]]
+  set die_area [list 0 0 $die_width $die_height]
+  set slice_x [format %.3f [expr {round(($die_width - $slice_width - $slice_grid) / 0.432) * 0.432}]]
+
+  # power grid
+  # M6 straps run only through the strip and sit beside the slices, four pairs to a slice pitch, so that the
+  # channels keep M6 for the read-data drops. M7 straps stand in columns on a 20.16 um pitch, centred on the
+  # slice column, and every track between two columns stays free for the read-data spine.
+  set pair_m6 [expr {2 * 0.288 + 0.096}]
+  set pitch_m6 [expr {$slice_pitch / 4}]
+  set strap_m6 [list width 0.288 spacing 0.096 pitch $pitch_m6 \
+    offset [expr {$slice_grid - $core_margin + ($slice_height - 3 * $pitch_m6 - $pair_m6) / 2}]]
+  set pair_m7 [expr {2 * 0.544 + 0.224}]
+  set columns_m7 [expr {int(($slice_width - $pair_m7) / 20.16) + 1}]
+  set first_m7 [expr {$slice_x + ($slice_width - ($columns_m7 - 1) * 20.16 - $pair_m7) / 2}]
+  set strap_m7 [list width 0.544 spacing 0.224 pitch 20.16 offset [expr {fmod($first_m7 - $core_margin, 20.16)}]]
+  set strap_m5 [list width 0.12 spacing 0.072 pitch 10.08 offset [expr {fmod($first_m7 - $core_margin, 20.16) + 5.04}]]
+  set strap_m8 {width 1.6 spacing 0.8 pitch 20.16 offset 4.0}
+  set strap_m9 {width 1.6 spacing 0.8 pitch 20.16 offset 14.0}
+}
+
+# placement
+set place_density 0.60
+set scan_chains 16
+set stitch_script flow/scripts/top_stitch.tcl
+
+# global route
+set column_adjustment_m7 0.05

@@ -53,6 +53,15 @@ taps.
      - not routed
      - not run
      - 5,584 (cells only)
+   * - `05 <05_top_floorplan.rst>`_
+     - ``paca_vmu``
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 199,410 (core, slices included)
    * - `06 <06_slice_first_signoff.rst>`_
      - ``vmu_slice``
      - sign-off

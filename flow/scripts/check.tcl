@@ -19,6 +19,13 @@ proc microns {value} {
   expr {$value / double($dbu)}
 }
 
+# The top has its own floorplan items.
+if {$level eq "paca_vmu"} {
+  source flow/scripts/top_check.tcl
+  puts "check: $passes passed, $failures failed"
+  exit [expr {$failures > 0}]
+}
+
 # settings
 result [expr {abs($utilization - 0.53) <= 0.005}] settings "starting utilization setting $utilization, target 0.53"
 result [expr {$top_layer eq "M6"}] settings "top routing layer $top_layer, target M6"

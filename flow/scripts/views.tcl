@@ -7,9 +7,22 @@ file mkdir $build/views
 set_thread_count $::env(THREADS)
 
 # abstract
+# The obstruction of the level's top routing layer is left out, because OpenROAD's global router closes the
+# layer above a macro's topmost obstruction as well, which would take M7 from the top over every slice. The
+# top blocks that layer over the slices by routing blockages of its own.
 if {$view eq "lef"} {
   read_db $build/3_place.odb
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  set abstract $build/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  set channel [open $abstract]
+  set text [read $channel]
+  close $channel
+  if {![regsub "\n    LAYER $top_layer ;\n     RECT \[^\n\]*\n" $text "\n" text]} {
+    error "$abstract: no $top_layer obstruction found"
+  }
+  set channel [open $abstract w]
+  puts -nonewline $channel $text
+  close $channel
   exit
 }
 

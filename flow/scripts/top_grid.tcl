@@ -1,0 +1,94 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, strip straps, M7 columns, M8 and M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# The M5 straps stop short of the slice column, so that the channels carry rails only.
+set pair_m5 [expr {2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing]}]
+set straps_m5 [expr {int(($slice_x - [lindex $macro_halo 0] - [expr {[$core xMin] / double($dbu)}] \
+  - [dict get $strap_m5 offset] - $pair_m5) / [dict get $strap_m5 pitch]) + 1}]
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+  -pitch [dict get $strap_m5 pitch] -offset [dict get $strap_m5 offset] -number_of_straps $straps_m5
+foreach {layer strap} [list M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The M7 columns cross every slice's M6 supply pins.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells vmu_slice -orient R0 \
+  -halo [list {*}$macro_halo {*}$macro_halo]
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# The slice abstract leaves its M6 open, so the top blocks M6 over every slice once the grid has landed on the
+# slice pins. The blockage stays inside the slice's core margin, clear of the side and south pins.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set inset [expr {round($core_margin * $dbu)}]
+foreach entry $slices {
+  set box [[lindex $entry 1] getBBox]
+  odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+    [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+}
+
+# The kit gives M8 and M9 no resistance, which the grid analysis needs.
+foreach layer {M8 M9} {
+  set_layer_rc -layer $layer -resistance 0.01 -capacitance 0.147
+}
+
+# Every M6 pin rect of every slice must carry a via from an M7 column.
+set slice_vias 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
+        lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  foreach entry $slices {
+    set inst [lindex $entry 1]
+    lassign [$inst getLocation] x0 y0
+    set bare 0
+    set count 0
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set hits 0
+        foreach point $vias {
+          lassign $point x y
+          if {$x >= $x0 + [$shape xMin] && $x <= $x0 + [$shape xMax] && $y >= $y0 + [$shape yMin] && $y <= $y0 + [$shape yMax]} {
+            incr hits
+          }
+        }
+        incr count $hits
+        if {$hits == 0} {
+          incr bare
+        }
+      }
+    }
+    puts "grid: [$inst getName] $net_name $count vias on its M6 pins, $bare pin rects without"
+    if {$bare > 0} {
+      error "[$inst getName] has $bare $net_name pin rects off the grid"
+    }
+    incr slice_vias $count
+  }
+}
