@@ -107,10 +107,14 @@ early-vmu_slice: build/vmu_slice/3_place.odb
 early-paca_vmu: build/paca_vmu/1_synth.v
 	$(SIGNOFF) signoff/paca_vmu.toml --early $<
 
-signoff-bench:
-	$(SIGNOFF) signoff/paca_vmu.toml --only lock,design,bench
+# testbench and mutants at both levels, each into its own folder because a run empties it
+signoff-bench-paca_vmu:
+	$(SIGNOFF) signoff/paca_vmu.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_paca_vmu
 
-CI_CHECKS += signoff-bench vmu_slice-place check-vmu_slice early-vmu_slice early-paca_vmu
+signoff-bench-vmu_slice:
+	$(SIGNOFF) signoff/vmu_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_vmu_slice
+
+CI_CHECKS += signoff-bench-paca_vmu signoff-bench-vmu_slice vmu_slice-place check-vmu_slice early-vmu_slice early-paca_vmu
 CI_FAULTS += check-vmu_slice-turned
 
 ci:
@@ -129,4 +133,4 @@ ci:
 FORCE:
 
 .SECONDARY:
-.PHONY: all ci vmu_slice-views paca_vmu-groute signoff-bench check-vmu_slice check-vmu_slice-turned check-paca_vmu check-paca_vmu-turned early-vmu_slice early-paca_vmu FORCE
+.PHONY: all ci vmu_slice-views paca_vmu-groute signoff-bench-paca_vmu signoff-bench-vmu_slice check-vmu_slice check-vmu_slice-turned check-paca_vmu check-paca_vmu-turned early-vmu_slice early-paca_vmu FORCE
