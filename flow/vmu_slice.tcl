@@ -45,6 +45,13 @@ set stitch_script flow/scripts/scan_stitch.tcl
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# Leaf nets are kept within 20 um so that the clock pins stay under the 60 ps slew that sign-off allows at TT.
+# The tree builder takes the clock gates as macro sinks, and clusters them across 84 um unless told otherwise.
+set cts_cluster_size 10
+set cts_cluster_diameter 20
+set cts_gate_cluster_size 2
+set cts_gate_cluster_diameter 20
 set setup_margin 10
 
 # The 6 ps hold margin covers what a slice loses in flat timing at the top (4 to 6 ps). The SRAM's own 50 ps

@@ -20,12 +20,14 @@ foreach inst [$block getInsts] {
 
 # clock tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -repair_clock_nets
 
 # SRAM clock pins onto the register tree
-# Each SRAM gets a buffer beside its clock pin, fed from the net that feeds the clock gate of the register
-# driving its address. Its clock then arrives within the registers' spread, and the long wire to the pin is
-# kept off the clock gates' own net.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that clocks the gate of the register
+# driving its address. The SRAM clock then arrives within the registers' spread. The wire to the buffer lengthens
+# that gate's leaf net, which the gate itself buffers from the registers.
 proc driving_register {pin} {
   while {1} {
     set driver [[$pin getNet] getFirstOutput]
