@@ -92,3 +92,12 @@ in this repository that covers it.
        word, decided by its SRAM write edge against the reset edge, and every unreturned load is lost
        (specification, Reset).
      - bench run ``test=reset`` (reset during a 16-lane conflict store)
+   * - S3
+     - ``rst_n`` is low at two edges and the first resolves high in the synchronizer. The synchronized reset is
+       asserted for one cycle and the tree for the next, so ``req_ready``, gated by the synchronized reset
+       alone, is high again in the cycle before the registers clear, and a transfer is accepted into the reset
+       and lost. The same holds for a stale ``ld_valid``, and for the first cycle after a scan shift. Found by
+       the protocol model of the link.
+     - serious
+     - ``req_ready`` and ``ld_valid`` are gated by the reset tree register as well as the synchronized reset.
+     - protocol model of the link; bench run ``test=reset`` (reset low at one sampled edge)

@@ -100,7 +100,7 @@ Lane ``l`` of a per-lane bus occupies bits ``[W*l+W-1 : W*l]``, where W is the l
      - scan chain outputs
 
 All outputs are driven by registers. ``req_ready`` and ``ld_valid`` are their registers ANDed with the
-synchronized reset, and every other output comes straight from a register.
+synchronized reset and the reset tree, and every other output comes straight from a register.
 
 Link protocol
 -------------

@@ -275,7 +275,7 @@ Reorder buffer size
 ~~~~~~~~~~~~~~~~~~~
 
 Vector k+4, which reuses vector k's reorder-buffer entry, enters a slot no earlier than the retirement of vector
-k+2, one edge after vector k's at the soonest. Its first write to the entry is therefore at edge t+7 or later,
+k+2, two edges after vector k's at the soonest. Its first write to the entry is therefore at edge t+7 or later,
 where vector k retired at edge t and is read at edge t+5. Three entries would be enough, and four are built so
 that the entry number is a plain two-bit count.
 
@@ -293,7 +293,8 @@ Reset
 synchronizer's output, the synchronized reset, drives one register stage, the reset tree, which holds one
 register for the top's own logic and one for each slice's ``rst_n`` port. Every other register in both levels
 resets synchronously from this tree, because no ASAP7 scan flop has an asynchronous reset. All registers are
-therefore reset at the same edge.
+therefore reset at the same edge. The ``req_ready`` and ``ld_valid`` ports are their registers gated by both the
+synchronized reset and the top's tree register, so each is low in every cycle in which either is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +332,9 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must be low at two consecutive rising edges of ``clk`` at which ``scan_en`` is low. The first of them
-may be metastable in the synchronizer, and the second asserts the synchronized reset. Counted from the
+may be metastable in the synchronizer, so the synchronizer may see ``rst_n`` low at the second edge only. The
+synchronized reset may then be asserted for one cycle and the tree for the next, and the gating of the ports by
+both keeps them closed until the registers are cleared. Counted from the
 synchronizer output, the synchronized reset is then asserted for at least one edge, and the tree for at least one
 edge after that, which clears every register, since all of them reset synchronously from the tree. After a scan
 shift, the synchronizer and tree hold shifted values. The rule above then counts only edges after ``scan_en``
@@ -398,6 +401,187 @@ testbench's own pseudo-random generator with a fixed seed. The configuration pac
 to 16 strides maps the 16 lanes to 16 different banks. The requirement is an average of 0.85 vectors per cycle.
 After the figure is taken, the run stores row 0 on every bank and loads it with every enable pattern on every
 bank. These transfers lie outside the measured window.
+
+Protocol models
+---------------
+
+The ordering and replay rules are model-checked with two Murphi models, ``model/link.m`` and
+``model/replay.m``. ``make model`` translates each with rumur, compiles the verifier with ``-O2 -mcx16``,
+runs it on two threads and fails on any error, on a time-out after five minutes and on a search that
+does not end with "No error found". The target runs outside CI and needs the Debian package rumur.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time (two threads)
+     - Result
+   * - link
+     - 338,784
+     - 67 s
+     - no error, liveness proved
+   * - replay
+     - 4,086,770
+     - 172 s
+     - no error
+
+Link model
+~~~~~~~~~~
+
+The link model follows the transfers on the link, the responses on the load port and the reset
+sequence. In every cycle the load-store unit offers a load, a store, a configuration packet or nothing,
+and it may change its offer while ``req_ready`` is low. The block holds the four payload entries in link
+order, the two replay slots at their head, a one-bit hash matrix and the five emission stages.
+Arbitration is reduced to a free choice, in every cycle, of whether each vector in a slot has finished
+its lanes, and an entering vector may have no active lane. Configuration, slot entry, retirement and
+emission follow the section Cycle rules. The reset path is modelled register by register: the two
+synchronizer stages, the reset tree and the gating of ``req_ready`` and ``ld_valid``. The first
+synchronizer stage may take either value at any edge, which covers a metastable first sample. The
+model starts from the state after a scan shift, in which the synchronizer, the tree and both port
+registers hold any value, with ``rst_n`` low at the first two edges after ``scan_en`` falls. Until the
+tree resets the block, the two port registers load any value at every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Error when
+   * - order and tags
+     - a response arrives with no load outstanding, or with a tag other than that of the oldest
+       outstanding load
+   * - reset
+     - ``req_valid`` and ``req_ready``, or ``ld_valid``, are high in a cycle whose closing edge resets the
+       registers
+   * - entries
+     - a transfer is accepted with no free payload entry
+   * - configuration order
+     - a vector enters a slot with a matrix other than that of the last configuration packet before it
+       in link order, or zero if a reset came after that packet
+   * - progress
+     - a state is reached from which, once resets stop, a load is never answered (rumur liveness), or
+       from which no transition leads to another state (deadlock)
+
+The checker treats as lost every load not answered in the cycle after edge e and every transfer
+accepted up to edge e+1, where e is the edge at which the synchronizer first samples ``rst_n`` low. Any
+response for a lost load is an error. Tags take four values and are renamed after every edge, so that
+only their order is compared.
+
+Replay model
+~~~~~~~~~~~~
+
+The replay model follows the pipeline cycle by cycle with rules 1 to 4, 6 and 8 to 21 of the section
+Cycle rules. It has three lanes and two banks. Each bank holds one word of two elements, so two requests on
+one bank are always on one word. The tables are those of the design: the four payload entries and the
+head, the two slots with pending, bank and masked bits per lane, the age order, the store-order mask,
+the reservations, a round-robin pointer per bank, the two-bit reorder-buffer entry count, the grant,
+bank request, SRAM output and bank read registers, a reorder buffer of four entries per lane and the
+emission five edges after retirement. Loads enable the whole word. A store lane writes the whole word,
+or one element when masked (element 0 on lanes 0 and 2, element 1 on lane 1). Each lane writes its own
+data pattern, and the initial word differs from all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Error when
+   * - ownership
+     - a bank grants two lanes at one edge, a bank is accessed at the edge of a merge write, or a
+       reorder-buffer entry is written while it holds data that has not been emitted
+   * - data
+     - the word that a load lane reads at g+2 differs from the value that link order gives (every
+       retired store, and the older vector's stores when the load is in the younger vector), or a
+       younger load is granted while an older store still has a lane pending on the word
+   * - order
+     - a vector retires out of link order, or two loads retire at one edge
+   * - progress
+     - the older vector goes more than one edge without a grant or retirement (a bounded-progress
+       invariant), or the search reaches a deadlock
+
+Two lanes of one store on one word are applied to the reference in grant order, which is one of the
+orders that the interface description allows. The path from the bank read register to ``ld_data`` is
+covered by the ownership checks and by its fixed timing, because every lane of a load is written into
+its entry by edge t+4 and read at edge t+5.
+
+Without limits the replay search runs far past five minutes, so the traffic is limited: at most two
+vectors with an active lane or a response are in use at once, counted from slot entry to five edges
+after retirement. All-inactive stores are not limited and can be offered in any cycle, which lets
+entry numbers wrap and pointers and memory move between the limited vectors.
+
+Each property was seen to fail once on a broken copy of the model: without the store-order mask, with two
+retirements at one edge, with the younger vector retiring first, without the reservation, with two grants by one
+bank, with a stale merge element, with an all-inactive vector that never retires, and with emission eight edges
+after retirement. The link model failed with the port gating by the synchronized reset alone, with a tag taken
+from the younger vector, with a repeated response, with ``req_ready`` always high, with the matrix loaded one edge
+late and with an older load blocked behind a younger store.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link model leaves out the lanes, the data and the detail of arbitration, which the replay model
+covers. It models the end state of a scan shift and not the shift itself.
+
+The replay model leaves out configuration packets and the hash (the link model checks their order),
+resets, masked loads and the zeroing of disabled elements, and masked stores with other element
+patterns. The traffic limit excludes every case that needs three vectors with lanes within that window,
+for example a younger vector whose two lanes win one bank in turn after a reservation left by a third
+vector. Within the limit the older vector never waited more than one edge without progress, and this
+figure does not hold for the design as a whole.
+
+Decisions
+~~~~~~~~~
+
+The following points are not stated by the cycle rules and were decided for the models.
+
+- Which free payload entry is written is not visible at the ports. The link model keeps the busy
+  entries in link order, and the replay model fills them in turn.
+- The round-robin pointer counts modulo three. With three lanes this gives the same picks as the
+  four-bit pointer of rule 12.
+- When both slots are free, the entering vector becomes the older vector.
+- "In reset" means the cycle before an edge at which the registers take their reset values, that is,
+  the cycle in which the reset tree register is asserted.
+- A load that the younger vector presents on a word where the older store vector still has a pending
+  lane is a data error, whatever value it would read.
+- Reorder-buffer entry numbers, tags and memory contents are renamed or folded after every edge where
+  that changes no comparison, to keep the state count small.
+
+Findings
+~~~~~~~~
+
+The link model failed with the port gating first specified, in which ``req_ready`` and ``ld_valid`` were gated by
+the synchronized reset alone. The minimum reset length lets the synchronizer sample ``rst_n`` low at one edge
+only, when the first of the two low edges resolves high. The synchronized reset is then asserted for one cycle,
+the tree register for the next, and the registers take their reset values at e+3, so the ports were open again
+in cycle e+2 while ``req_ready`` still held its value from before the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - e-1
+     - ``rst_n`` is low and the first synchronizer stage resolves high
+   * - e
+     - ``rst_n`` is still low and is sampled low; a load is accepted
+   * - e+1
+     - ``rst_n`` is sampled high; the synchronized reset asserts and both ports are forced low
+   * - e+2
+     - the synchronized reset deasserts and the tree register asserts; the ``req_ready`` register
+       loads 1, so the port was high in cycle e+2
+   * - e+3
+     - a second transfer is accepted, and every register takes its reset value at the same edge
+
+The transfer at e+3 was accepted while the ingress was in reset and was lost. When it was a configuration
+packet, the vectors after it were hashed with the zero matrix. In the same sequence a load that retired at e-3
+raised ``ld_valid`` in cycle e+2. After a scan shift that left the synchronized reset deasserted, the tree
+register asserted and ``req_ready`` or ``ld_valid`` set, the port was high in the first cycle after ``scan_en``
+fell. The ports are now gated by the reset tree register as well as by the synchronized reset (section Reset),
+and ``model/link.m`` passes with that gating. A reset whose low level is sampled at one edge only stands for the
+metastable case in the testbench's reset run.
+
+The replay model found no error. With emission moved to seven edges after retirement it still passes,
+and with eight edges a reorder-buffer entry is overwritten before it is read. This agrees with the first
+write to a reused entry at edge t+7 in the section Reorder buffer size.
 
 Physical plan
 -------------

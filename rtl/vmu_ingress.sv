@@ -37,7 +37,9 @@ module vmu_ingress import vmu_pkg::*; (
   logic [ENTRY_BITS-1:0] head_sequence;
   logic                  ready_register;
 
-  assign req_ready = ready_register & sync_reset_n;
+  // gated by the tree as well, because a metastable first sample can release the
+  // synchronizer output one cycle before the tree has cleared the registers
+  assign req_ready = ready_register & sync_reset_n & reset_n;
 
   // allocation of the lowest free entry
   logic               accept;

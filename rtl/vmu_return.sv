@@ -153,7 +153,9 @@ module vmu_return import vmu_pkg::*; (
       ld_valid_register <= emit_valid;
   end
 
-  assign ld_valid = ld_valid_register & sync_reset_n;
+  // gated by the tree as well, because a metastable first sample can release the
+  // synchronizer output one cycle before the tree has cleared the registers
+  assign ld_valid = ld_valid_register & sync_reset_n & reset_n;
 
   vmu_clock_gate u_tag_gate (
     .clk        (clk),
