@@ -489,7 +489,7 @@ module vmu_ref_model (
       if (state_known) forget_memory();
       state_known = 1'b0;
     end else begin
-      accept = req_valid && ready_register && sync_second && sync_second_known && state_known;
+      accept = req_valid && ready_register && sync_second && sync_second_known && tree && tree_known && state_known;
       if (state_known) step(accept);
       else forget_memory();
 
@@ -513,12 +513,13 @@ module vmu_ref_model (
       reset_applied = 1'b0;
       if (state_known) tag_held = ld_tag_register;
     end
-    if (data_loaded && ld_valid_register && sync_second_known && sync_second) responded = 1'b1;
+    if (data_loaded && ld_valid_register && sync_second_known && sync_second && tree_known && tree) responded = 1'b1;
 
+    // both ports are closed while either the synchronized reset or the tree is asserted
     sync_reset = sync_second_known && !sync_second;
-    ready_known = sync_second_known && (!sync_second || state_known);
-    req_ready = ready_register && sync_second;
-    ld_valid = ld_valid_register && sync_second;
+    ready_known = sync_reset || (tree_known && !tree) || (state_known && sync_second_known && tree_known);
+    req_ready = ready_register && sync_second && tree;
+    ld_valid = ld_valid_register && sync_second && tree;
     ld_tag = ld_tag_register;
     ld_data = ld_data_register;
     tag_known = state_known;
