@@ -879,8 +879,9 @@ module paca_vmu_tb;
   endtask
 
   task automatic test_reset();
-    int start;
-    int kind;
+    int         start;
+    int         kind;
+    logic [5:0] tag;
 
     // alone, at several lengths, each followed by an access in its first cycle
     for (int length = 2; length <= 5; length++) begin
@@ -973,6 +974,46 @@ module paca_vmu_tb;
       read_rows(pass % 16, 1);
     end
 
+    // low at one sampled edge only, with the link offering throughout
+    // this is how a metastable first sample of a two-edge reset looks from the synchronizer. The
+    // transfer offered from e+1 must wait for f+4, because the tree still holds the registers at e+2.
+    for (int pass = 0; pass < 9; pass++) begin
+      drain();
+      spread(pass, pass % 16, 4'b1111);
+      send_load();
+      start_reset(1);
+      spread(pass + 11, pass % 16, 4'b1111);
+      send_store();
+      if (pass % 3 == 2) begin
+        send_config(40'(random_next()));
+        set_matrix('0);
+      end else begin
+        spread(pass + 7, (pass + 1) % 16, 4'b1111);
+        send_load();
+      end
+      if (pass % 3 == 1) send_config(40'(random_next()));
+      for (int row = 0; row < 4; row++) begin
+        spread(5 * row + pass, row + 4 * (pass % 4), 4'b1111);
+        send_load();
+      end
+      drain();
+    end
+
+    // a load retired a few edges before a one-edge reset answers only if due by its edge
+    for (int ahead = 2; ahead <= 6; ahead++) begin
+      drain();
+      spread(ahead, ahead, 4'b1111);
+      tag = next_tag;
+      send_load();
+      start = accept_edge;
+      schedule_reset(start + ahead + 1, 1);
+      wait_cycles(ahead + 12);
+      if ((response_edge_of_tag[tag] > start) != (ahead >= 5))
+        error($sformatf("load retired %0d edges before a reset edge: response %s", ahead,
+                        ahead >= 5 ? "missing" : "seen"));
+    end
+    drain();
+
     // reset again right after the release
     reset_now(2);
     tick();
@@ -1037,6 +1078,30 @@ module paca_vmu_tb;
       if (accept_edge != release_edge + 4) error("first access after a scan shift was not taken at once");
       drain();
     end
+    // the link offering through the exit, with a load due in it
+    // only transfers accepted in the first two cycles after scan_en falls can be taken, because the
+    // synchronized reset asserts in the third. They are discarded, and the low_history check and the
+    // model judge every cycle from there to f+4.
+    for (int pass = 0; pass < 5; pass++) begin
+      fill(0, 4);
+      spread(pass, 2, 4'b1111);
+      send_load();
+      scan_en = 1'b1;
+      for (int i = 0; i < 2 + pass; i++) begin
+        scan_in = 16'(random_next());
+        tick();
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+      start_reset(2);
+      for (int i = 0; i < 6; i++) begin
+        spread(i + pass, i % 4, 4'b1111);
+        if (i % 2 == 0) send_load();
+        else send_store();
+      end
+      drain();
+    end
+
     fill(0, 4);
     for (int i = 0; i < 40; i++) begin
       random_lanes(0, 16, 4, 20);
