@@ -1078,6 +1078,7 @@ module paca_vmu_tb;
       if (accept_edge != release_edge + 4) error("first access after a scan shift was not taken at once");
       drain();
     end
+
     // the link offering through the exit, with a load due in it
     // only transfers accepted in the first two cycles after scan_en falls can be taken, because the
     // synchronized reset asserts in the third. They are discarded, and the low_history check and the
