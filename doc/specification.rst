@@ -317,8 +317,7 @@ synchronized reset and the top's tree register, so each is low in every cycle in
      - the first transfer can be accepted
 
 While the synchronized reset or the reset tree is asserted, ``ld_valid`` is low and ``ld_tag`` and ``ld_data`` are
-unspecified,
-because a response that was due at edge e+1 or e+2 still loads them before the tree clears its registers. From
+unspecified, because a response that was due at edge e+1 or e+2 still loads them before the tree clears its registers. From
 edge e+3 ``ld_tag`` is zero.
 
 Reset discards all work in flight, whatever its age. Every load that has not raised ``ld_valid`` by edge e is

@@ -19,7 +19,11 @@ set_global_routing_region_adjustment [list 0 0 $slice_x $die_height] -layer M7 -
 set_global_routing_region_adjustment [list [expr {$slice_x + $slice_width}] 0 $die_width $die_height] \
   -layer M7 -adjustment $restore
 
-global_route -congestion_report_file $reports/3_groute_congestion.rpt -allow_congestion -verbose
+# The side and south pins of the slices lie inside the abstract's obstructions, so their gcells keep an overflow
+# that no rip-up removes. The route stops after ten congestion iterations instead of running to the limit.
+global_route -congestion_report_file $reports/3_groute_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations 10
+write_global_route_segments $reports/3_groute_segments.txt
 
 # timing on the routed estimate
 estimate_parasitics -global_routing
