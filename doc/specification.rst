@@ -671,4 +671,54 @@ Budgets
 
 Port delays count from the mean clock arrival at the port registers, not from the clock pin, so the clock
 insertion delay is not part of any port budget. Every top input is driven by a ``BUFx4`` and every output carries
-5 fF. Slice port budgets are derived from placed wire lengths and are handed over with the design.
+5 fF.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port is registered on the other side of the boundary. Each budget gives the top its register's clock
+to output (51 ps at SS with derate) plus repeated wire at 0.6 ps/um over the distance in the floorplan, and the
+read-data budget splits one cycle between the source slice, the column and the receiving slice. The placed
+figures are the latest arrival at the slice pins in the first top placement (run record 07) and the part of the
+worst path inside the placed slice (run record 03), both at SS with estimated wires and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Derivation
+     - Placed figure (ps)
+   * - ``lane_*`` in
+     - 350
+     - 51 + 0.6 x (30 + 432) from a lane pair's payload register along the strip
+     - top arrival 664
+   * - ``grant_*``, ``ret_*``, ``emit_*`` in
+     - 250
+     - 51 + 0.6 x (30 + 247) from the arbitration cluster at mid-height
+     - slice part 480 (``grant_``), 617 (``ret_``)
+   * - ``rst_n``, ``scan_in`` in
+     - 150
+     - 51 + 0.6 x 50 from registers beside the slice
+     -
+   * - ``scan_en`` in
+     - 650
+     - the top's input budget of 450 plus 0.6 x (30 + 247)
+     -
+   * - ``rd_bus`` in
+     - 561
+     - 281 in the source slice and 280 on the column
+     - top arrival 501
+   * - ``rd_local`` out
+     - 800
+     - 280 on the column, 520 in the receiving slice
+     - slice part 172
+   * - ``ld_data``, ``scan_out`` out
+     - 580
+     - the top's ``ld_`` budget of 560 plus 0.6 x 30
+     - slice part 254
+
+The request bus arrives at the slices 314 ps later than its budget, because it runs over the full height of the
+strip with four to eight repeaters a bit. The slice's own part of those paths leaves room for it, so the budgets
+of ``lane_*`` and ``rd_bus`` are to be moved toward the placed figures before the slice is signed off, and flat
+timing across the levels judges the sum. The budgets are handed over with the design in these constraints.
