@@ -71,3 +71,12 @@ taps.
      - 0
      - 0
      - 4,525
+   * - `08 <08_slice_signoff_eco.rst>`_
+     - ``vmu_slice``
+     - sign-off
+     - +31.4
+     - 0
+     - -0.5
+     - 0
+     - 0
+     - 4,517
