@@ -7,25 +7,28 @@ one lane per bank per cycle, and losing lanes retry from a two-vector replay que
 900 MHz at the slow corner (SS, 0.63 V, 100 C) as a top level, `paca_vmu`, and eight copies of one hardened bank
 slice, `vmu_slice`, each holding four SRAMs.
 
-![vmu_slice after placement](runs/03_slice_place.png)
+![vmu_slice after routing](runs/08_slice_signoff_eco.png)
 
-The design is **not signed off**. It has been taken through placement at both levels; clock trees, routing, GDS
-and the full sign-off run are still open (see Status).
+The design is **not signed off**. The slice is routed to a GDS with no router or DRC marker and passes LVS, and
+its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, electrical), all listed in
+`signoff/pending`. The top is placed and globally routed once; its clock tree, routing and GDS are still open.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clock at SS, slice | 1.111 ns, setup slack >= 0 | +108.6 ps placed, estimated wires, ideal clock | runs 03 |
-| clock at SS, top | 1.111 ns, setup slack >= 0 | see runs/runs.rst | top placement runs |
-| hold at SS and FF | 8 ps uncertainty, slack >= 0 | not measured (no clock tree yet) | |
+| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +31.4 ps routed and extracted, sign-off | run 08 |
+| hold at SS and FF, slice | 8 ps uncertainty | +9.8 ps at SS, -0.5 ps at FF (2 endpoints, open) | run 08 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -42.9 ps placed, estimated wires, ideal clock | run 07 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
-| load latency, no conflict | at most 8 cycles | 7 (8 behind a conflict in a stream) | bench run `test=latency` |
+| load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
-| SLVT share | at most 32% of cells | top 8.2%, slice 0% (synthesis) | run 04 |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | not measured | |
-| die aspect | 1.2 tall to wide | see the top floorplan run | |
-| channels between slices | at most 12 um | see the top floorplan run | |
+| SLVT share | at most 32% of cells | top 8.2% (synthesis), slice 0% | run 04 |
+| static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 08 |
+| static IR drop, top | 2.0% of the 3% per rail | not measured (top not routed) | |
+| die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
+| channels between slices | at most 12 um | 10.8 um | run 05 |
+| clock pin slew, slice | 60 ps at TT (sign-off) | 90.4 ps, 84 of 1,248 pins over (open) | run 08 |
 | bank count | 32 planned, most accepted | 32 | runs 01 and 04 |
 
 First synthesis counts (the planned size in the specification follows them):
@@ -38,12 +41,15 @@ First synthesis counts (the planned size in the specification follows them):
 ## Status
 
 Closed: the specification, the interface, the design review, the protocol models, the RTL at full size, the
-self-checking testbench with its reference model (all runs pass, 30 of 30 and 20 of 20 mutants caught on the
-default draw), constraints for modes `func` and `shift` at both levels, and placement of the slice within its
-timing target.
+self-checking testbench with its reference model (all twelve runs pass; 30 of 30 and 20 of 20 mutants caught at
+the top, 30 of 30 and 19 of 20 at the slice), constraints for modes `func` and `shift` at both levels, placement of
+both levels within about 5% of the period, and a routed slice with its GDS.
 
-Open items are listed in `signoff/pending`, each with its figure. The flow does not yet build clock trees, routes,
-GDS or the hand-off views, so `make signoff` does not exist yet.
+Open, each with its figure in `signoff/pending`: the slice's hold at FF, clock-pin slew and two electrical items,
+and every layout and timing check of the top, which is not routed yet. The surviving slice mutant
+(`request_load` of bank 1 stuck at 1) changes only the slice's `rd_local` port between reads, which the top's
+testbench cannot see. `make signoff` does not exist yet, and the hand-off views are not built. RTL freeze has not
+been declared.
 
 ## Tools
 
@@ -67,7 +73,10 @@ netlist. Other targets:
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make model` | runs the Murphi protocol models (outside CI) |
 | `make vmu_slice-place` | slice through placement, into `build/vmu_slice/` |
+| `make vmu_slice-final` | slice through clock tree, routing, ECO, fill, database, netlist and GDS |
+| `make signoff-vmu_slice` | the whole sign-off run of the slice |
 | `make paca_vmu-place` | top through placement, on the slice's views |
+| `make paca_vmu-groute` | the top's global route, with the overflow per layer |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes, not their
 dates. Runs use `THREADS=8` by default and repeat exactly at a fixed thread count.
