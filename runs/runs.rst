@@ -71,6 +71,15 @@ taps.
      - 0
      - 0
      - 4,525
+   * - `07 <07_top_place.rst>`_
+     - ``paca_vmu``
+     - place, global route stopped
+     - -42.9
+     - -1,183.3
+     - +15.5
+     - 1,028,687 (two iterations)
+     - not run
+     - 74,560
    * - `08 <08_slice_signoff_eco.rst>`_
      - ``vmu_slice``
      - sign-off
