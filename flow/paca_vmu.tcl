@@ -68,4 +68,4 @@ set scan_chains 16
 set stitch_script flow/scripts/top_stitch.tcl
 
 # global route
-set column_adjustment_m7 0.05
+set column_adjustment_m7 0.0

@@ -1,11 +1,11 @@
 First top placement and global route
 ====================================
 
-``make paca_vmu-place`` and ``make paca_vmu-groute`` with the first versions of the top scripts (committed with the fixes below in d445e1f) and the floorplan of run 05, 8 threads.
-Global placement is timing-driven at a density of 0.60, the sixteen chains are stitched after it, and
-``repair_design`` and ``detailed_placement`` follow. Timing is at SS with estimated wires, 5% derate, 30 ps
-uncertainty, scan flops and clock gates in place and ideal clocks, hold at FF. The slice models are estimates
-from the placed slice (run 05).
+``make paca_vmu-place`` and ``make paca_vmu-groute`` with the first versions of the top scripts (committed with the
+fixes below in d445e1f) and the floorplan of run 05, 8 threads. Global placement is timing-driven at a density of
+0.60, the sixteen chains are stitched after it, and ``repair_design`` and ``detailed_placement`` follow. Timing is
+at SS with estimated wires, 5% derate, 30 ps uncertainty, scan flops and clock gates in place and ideal clocks,
+hold at FF. The slice models are estimates from the placed slice (run 05).
 
 Constraints
 -----------
@@ -33,8 +33,9 @@ Placement
     Design area 74560 um^2 37% utilization.
 
 ``repair_timing`` on this placement later counted 76 failing endpoints. The twenty worst are lane selects, slot 1
-lane clock gates and a slot valid bit of ``u_replay``, all in the arbitration loop. The worst path runs from ``u_replay.select[25]`` to ``u_replay.select_old[20]`` through
-22 cells and reaches the flop at 1,086.4 ps. Its wires add about 45 ps, but two stages lose more to weak drivers::
+lane clock gates and a slot valid bit of ``u_replay``, all in the arbitration loop. The worst path runs from
+``u_replay.select[25]`` to ``u_replay.select_old[20]`` through 22 cells and reaches the flop at 1,086.4 ps. Its
+wires add about 45 ps, but two stages lose more to weak drivers::
 
      7   11.7  112.6   65.2  141.5 v _33748_/Y (INVx1_ASAP7_75t_L)
      1    8.1   75.9   61.0  667.2 v _61260_/Y (AND4x1_ASAP7_75t_L)
@@ -83,12 +84,12 @@ lowered for the whole layer instead, the capacity came out right and the overflo
     M7             3060496        312577           10.21%             3 / 13 / 5029
     Total         20649062       4472965           21.66%            35 / 57 / 1028687
 
-A route with M7 not derated at all put 1,373 um of M7 and 562,000 um of M3 and M5 over the slices, and the congestion report gives
-every vertical gcell over a slice a capacity of zero. The global router closes the layer above a macro's topmost
-obstruction as well as the obstruction's own layer, so the abstract's M6 cover took away M7, the only layer that
-the top has over a slice. The spine detoured around the column through the strip and the east gap, and the
-rest was forced onto M3 and M5 over the slices. Routes of the same placement with modified copies of the abstract
-confirm it:
+A route with M7 not derated at all put 1,373 um of M7 and 562,000 um of M3 and M5 over the slices, and the
+congestion report gives every vertical gcell over a slice a capacity of zero. The global router closes the layer
+above a macro's topmost obstruction as well as the obstruction's own layer, so the abstract's M6 cover took away
+M7, the only layer that the top has over a slice. The spine detoured around the column through the strip and the
+east gap, and the rest was forced onto M3 and M5 over the slices. Routes of the same placement with modified copies
+of the abstract confirm it:
 
 .. list-table::
    :header-rows: 1

@@ -89,3 +89,12 @@ taps.
      - 0
      - 0
      - 4,517
+   * - `09 <09_top_place_open_m7.rst>`_
+     - ``paca_vmu``
+     - place, global route
+     - -0.1
+     - -0.1
+     - +15.4
+     - 13,010
+     - not run
+     - 74,663

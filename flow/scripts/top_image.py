@@ -19,10 +19,8 @@ view.clear_layers()
 # layer, fill, frame, dither pattern (0 solid, 1 hollow)
 styles = [
     ("OUTLINE", 0x4a5568, 0x4a5568, 1),
-    ("M6.OBS", 0xd6dde6, 0x2b6cb0, 0),
+    ("M5.OBS", 0xd6dde6, 0x2b6cb0, 0),
     ("M7", 0xdd6b20, 0xdd6b20, 0),
-    ("M4.PIN", 0xe53e3e, 0xe53e3e, 0),
-    ("M6.PIN", 0xe53e3e, 0xe53e3e, 0),
 ]
 layout = view.cellview(0).layout()
 for name, fill, frame, dither in styles:
