@@ -11,7 +11,8 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 The design is **not signed off**. The slice is routed to a GDS with no router or DRC marker and passes LVS, and
 its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, electrical), all listed in
-`signoff/pending`. The top is placed and globally routed once; its clock tree, routing and GDS are still open.
+`signoff/pending`. The top is placed within 0.1 ps of its setup target and globally routed twice, still with overflow; its clock
+tree, detailed routing and GDS are still open.
 
 ## Targets and results
 
@@ -19,7 +20,8 @@ its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, elec
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +31.4 ps routed and extracted, sign-off | run 08 |
 | hold at SS and FF, slice | 8 ps uncertainty | +9.8 ps at SS, -0.5 ps at FF (2 endpoints, open) | run 08 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | -42.9 ps placed, estimated wires, ideal clock | run 07 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -0.1 ps placed, estimated wires, ideal clock | run 09 |
+| top global route | no overflow | 13,010 overflows; a fifth of the spine bits leave M7 (open) | run 09 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
