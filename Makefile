@@ -72,6 +72,9 @@ build/paca_vmu/3_groute.stamp: build/paca_vmu/3_place.odb FORCE
 
 build/paca_vmu/reports/3_groute.txt: build/paca_vmu/3_groute.stamp
 	LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/3_groute.log flow/scripts/top_groute.tcl > /dev/null
+	klayout -zz -rd def_file=build/paca_vmu/3_place.def -rd report_file=build/paca_vmu/reports/3_groute_congestion.rpt \
+	  -rd image_file=build/paca_vmu/reports/3_groute_congestion.png -rd width=520 -rd height=624 \
+	  -r flow/scripts/top_congestion.py
 
 paca_vmu-groute: build/paca_vmu/reports/3_groute.txt ;
 

@@ -48,15 +48,17 @@ if {[file exists $slice_lef]} {
   # power grid
   # M6 straps run only through the strip and sit beside the slices, four pairs to a slice pitch, so that the
   # channels keep M6 for the read-data drops. M7 straps stand in columns on a 20.16 um pitch, centred on the
-  # slice column, and every track between two columns stays free for the read-data spine.
+  # slice column, and every track between two columns stays free for the read-data spine. The M7 straps are
+  # 0.288 um wide because a column then takes 14 of the 2,599 tracks over a slice instead of 22, and the spine
+  # needs 2,048 of them.
   set pair_m6 [expr {2 * 0.288 + 0.096}]
   set pitch_m6 [expr {$slice_pitch / 4}]
   set strap_m6 [list width 0.288 spacing 0.096 pitch $pitch_m6 \
     offset [expr {$slice_grid - $core_margin + ($slice_height - 3 * $pitch_m6 - $pair_m6) / 2}]]
-  set pair_m7 [expr {2 * 0.544 + 0.224}]
+  set pair_m7 [expr {2 * 0.288 + 0.224}]
   set columns_m7 [expr {int(($slice_width - $pair_m7) / 20.16) + 1}]
   set first_m7 [expr {$slice_x + ($slice_width - ($columns_m7 - 1) * 20.16 - $pair_m7) / 2}]
-  set strap_m7 [list width 0.544 spacing 0.224 pitch 20.16 offset [expr {fmod($first_m7 - $core_margin, 20.16)}]]
+  set strap_m7 [list width 0.288 spacing 0.224 pitch 20.16 offset [expr {fmod($first_m7 - $core_margin, 20.16)}]]
   set strap_m5 [list width 0.12 spacing 0.072 pitch 10.08 offset [expr {fmod($first_m7 - $core_margin, 20.16) + 5.04}]]
   set strap_m8 {width 1.6 spacing 0.8 pitch 20.16 offset 4.0}
   set strap_m9 {width 1.6 spacing 0.8 pitch 20.16 offset 14.0}

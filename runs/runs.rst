@@ -98,3 +98,12 @@ taps.
      - 13,010
      - not run
      - 74,663
+   * - `10 <10_top_groute_m7.rst>`_
+     - ``paca_vmu``
+     - global route
+     - -0.1 (placed), -863.7 (routed estimate)
+     - -0.1 (placed)
+     - +15.4
+     - 8,221
+     - not run
+     - 74,663

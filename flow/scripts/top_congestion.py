@@ -1,0 +1,51 @@
+import os
+import re
+import pya
+
+platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = [platform + name for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+)] + [os.path.abspath("build/vmu_slice/views/vmu_slice.lef")]
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.clear_layers()
+layout = view.cellview(0).layout()
+top = view.cellview(0).cell
+
+# overflowing gcells of the global route, one layer per direction
+pattern = re.compile(r"violation type: (\w+) congestion.*?bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
+layers = {"Horizontal": layout.layer(1000, 0), "Vertical": layout.layer(1001, 0)}
+with open(report_file) as report:
+    for direction, x0, y0, x1, y1 in pattern.findall(report.read()):
+        box = pya.DBox(float(x0), float(y0), float(x1), float(y1))
+        top.shapes(layers[direction]).insert(box)
+
+# layer, fill, frame, dither pattern (0 solid, 1 hollow)
+styles = [
+    ("M5.OBS", 0xedf2f7, 0x4a5568, 0),
+    ("Horizontal", 0x2b6cb0, 0x2b6cb0, 0),
+    ("Vertical", 0xe53e3e, 0xe53e3e, 0),
+]
+sources = {"Horizontal": "1000/0@1", "Vertical": "1001/0@1"}
+for name, fill, frame, dither in styles:
+    node = pya.LayerPropertiesNode()
+    if name in sources:
+        node.source = sources[name]
+    else:
+        info = next(layout.get_info(index) for index in layout.layer_indexes() if layout.get_info(index).name == name)
+        node.source = "%d/%d@1" % (info.layer, info.datatype)
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = dither
+    view.insert_layer(view.end_layers(), node)
+
+view.set_config("background-color", "#ffffff")
+view.zoom_fit()
+view.save_image(image_file, int(width), int(height))
