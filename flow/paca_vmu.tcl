@@ -34,6 +34,10 @@ set grid_script flow/scripts/top_grid.tcl
 set macro_halo {0.54 0.54}
 set tap_distance 25
 
+# Beside every slice a band of the strip is kept free of cells, so that the request taps can fan in to the west
+# pins. The global routes of runs 09 to 11 overflowed within 9 um of the column there.
+set request_band 8.64
+
 # The outline needs the slice's abstract, which exists from the synthesized database on.
 if {[file exists $slice_lef]} {
   set lef [open $slice_lef]

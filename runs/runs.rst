@@ -92,8 +92,8 @@ taps.
    * - `09 <09_top_place_open_m7.rst>`_
      - ``paca_vmu``
      - place, global route
-     - -0.1
-     - -0.1
+     - -0.1 (placed), -708.7 (routed estimate)
+     - -0.1 (placed)
      - +15.4
      - 13,010
      - not run
@@ -105,5 +105,14 @@ taps.
      - -0.1 (placed)
      - +15.4
      - 8,221
+     - not run
+     - 74,663
+   * - `11 <11_top_groute_narrow_m7.rst>`_
+     - ``paca_vmu``
+     - place, global route
+     - -0.1 (placed), -593.5 (routed estimate)
+     - -0.1 (placed)
+     - +15.4
+     - 7,723
      - not run
      - 74,663

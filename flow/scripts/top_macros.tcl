@@ -16,3 +16,10 @@ foreach entry $slices {
   place_macro -macro_name [$inst getName] -location [list $slice_x $slice_y($index)] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
+
+# request tap band west of each slice
+foreach entry $slices {
+  set index [lindex $entry 0]
+  create_blockage -region [list [expr {$slice_x - $request_band}] $slice_y($index) $slice_x \
+    [expr {$slice_y($index) + $slice_height}]]
+}
