@@ -11,6 +11,7 @@ all: vmu_slice-place paca_vmu-netlist
 -include tb/sim.mk
 -include model/model.mk
 -include flow/backend.mk
+-include checks/*.mk
 
 # Stamps hold a hash of each stage's inputs and change only with that content, because a checkout lays its
 # files down with new dates while build/ is kept.
@@ -39,13 +40,13 @@ build/%/3_place.odb: build/%/3_place.stamp
 	klayout -zz -rd def_file=build/$*/3_place.def -rd image_file=build/$*/reports/3_place.png \
 	  -rd width=1600 -rd height=520 -r flow/scripts/image.py
 
-# Views of the slice for the top, one corner per session. They are written from the placed slice until the slice
-# is routed.
+# Views of the slice for the top, one corner per session, from the routed slice and its extracted parasitics.
 SLICE_VIEWS := build/vmu_slice/views/vmu_slice.lef \
   $(foreach corner,slow typical fast,build/vmu_slice/views/vmu_slice_$(corner).lib)
 
-build/vmu_slice/views.stamp: build/vmu_slice/3_place.odb FORCE
-	@tclsh flow/scripts/stamp.tcl vmu_slice place $@ $< flow/scripts/views.tcl
+build/vmu_slice/views.stamp: build/vmu_slice/6_final.gds FORCE
+	@tclsh flow/scripts/stamp.tcl vmu_slice place $@ build/vmu_slice/6_final.odb build/vmu_slice/6_final.spef \
+	  flow/scripts/views.tcl
 
 build/vmu_slice/views/vmu_slice.lef: build/vmu_slice/views.stamp
 	LEVEL=vmu_slice VIEW=lef $(OPENROAD) -log build/vmu_slice/logs/views_lef.log flow/scripts/views.tcl > /dev/null

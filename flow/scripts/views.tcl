@@ -11,7 +11,7 @@ set_thread_count $::env(THREADS)
 # layer above a macro's topmost obstruction as well, which would take M7 from the top over every slice. The
 # top blocks that layer over the slices by routing blockages of its own.
 if {$view eq "lef"} {
-  read_db $build/3_place.odb
+  read_db $build/6_final.odb
   set abstract $build/views/$design.lef
   write_abstract_lef -bloat_occupied_layers $abstract
   set channel [open $abstract]
@@ -32,10 +32,12 @@ set liberty(typical) [string map {_SS_ _TT_} $liberty(slow)]
 foreach file $liberty($view) {
   read_liberty $file
 }
-read_db $build/3_place.odb
+read_db $build/6_final.odb
+read_spef $build/6_final.spef
 
 # The constraints are read without their port drivers and loads. write_timing_model would add the clock
 # port's driving cell to every arc, and the output load to every table.
+set ::clock_tree_built 1
 rename ::set_driving_cell ::ignored_set_driving_cell
 proc ::set_driving_cell {args} {}
 read_sdc $sdc_func
@@ -46,22 +48,4 @@ set_load 0 [all_outputs]
 # scan_en is released so that the model keeps its arcs for mode shift
 unset_case_analysis [get_ports scan_en]
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-set model $build/views/${design}_$view.lib
-write_timing_model -library_name ${design}_$view -cell_name $design $model
-
-# The arcs are timed with the slice's clock ideal, but the model still gives the clock gates' delay as its
-# clock tree path, which the top subtracts from every output arc while its own clock is ideal. Until the slice
-# has a clock tree, that path is zero.
-set channel [open $model]
-set text [read $channel]
-close $channel
-set pattern {(max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+}
-if {![regsub $pattern $text {\10.00000\20.00000} text]} {
-  error "$model: no clock tree path found"
-}
-set channel [open $model w]
-puts -nonewline $channel $text
-close $channel
+write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib
