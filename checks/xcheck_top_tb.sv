@@ -69,17 +69,17 @@ module xcheck_top_tb;
   int responses = 0;
   logic [5:0] expected_tags [$];
 
-  task automatic report_unknown(string port, logic [1023:0] value);
-    if (unknown < 10) $display("edge %0d: %s is unknown (%h)", edges, port, value);
+  task automatic report_unknown(string port, string value);
+    if (unknown < 10) $display("edge %0d: %s is unknown (%s)", edges, port, value);
     unknown++;
   endtask
 
   always @(negedge clk) begin
     if (edges >= first_low + 1) begin
-      if ($isunknown(req_ready)) report_unknown("req_ready", 1024'(req_ready));
-      if ($isunknown(ld_valid)) report_unknown("ld_valid", 1024'(ld_valid));
+      if ($isunknown(req_ready)) report_unknown("req_ready", $sformatf("%b", req_ready));
+      if ($isunknown(ld_valid)) report_unknown("ld_valid", $sformatf("%b", ld_valid));
     end
-    if (edges >= cleared() && $isunknown(ld_tag)) report_unknown("ld_tag", 1024'(ld_tag));
+    if (edges >= cleared() && $isunknown(ld_tag)) report_unknown("ld_tag", $sformatf("%b", ld_tag));
     if (ld_valid === 1'b1) begin
       responded = 1'b1;
       if (expected_tags.size() == 0) begin
@@ -94,7 +94,7 @@ module xcheck_top_tb;
       end
       responses++;
     end
-    if (responded && $isunknown(ld_data)) report_unknown("ld_data", ld_data);
+    if (responded && $isunknown(ld_data)) report_unknown("ld_data", $sformatf("%h", ld_data));
   end
 
   // one transfer, held until accepted
