@@ -222,9 +222,8 @@ def read_netlists(paths):
     return modules
 
 
+# nets of one module with its assigns merged, and the pins on each
 class Connectivity:
-    """Nets of one module, with assigns merged, and the pins on each net."""
-
     def __init__(self, module):
         self.module = module
         self.parent = {}

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Copies netlists for simulation with the kit's models, which exist for the RVT flavour only. The flavours
-# differ in threshold alone, so every cell is renamed to its RVT twin, and every scan flop to the delayed
-# wrapper of checks/scan_flops.v.
+# The kit has behavioural models of its RVT cells only. Every cell is renamed to its RVT twin, since the
+# flavours differ in threshold alone, and every scan flop to its delayed wrapper in checks/scan_flops.v.
 set -eu
 out=$1
 shift

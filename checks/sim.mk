@@ -25,7 +25,8 @@ xcheck-vmu_slice: $(SLICE_FINAL)
 xcheck-paca_vmu: $(TOP_NETLIST) $(SLICE_FINAL)
 	checks/xcheck_run.sh $(SIM_CHECKS)/xcheck_paca_vmu xcheck_top_tb "reset metastable" $^
 
-# bad inputs: a chain that skips a flop, a flop that captures in shift, registers that are never reset
+# bad inputs: a chain that skips a flop, a flop that captures in shift, registers that are never reset, and a
+# chain that ends on a synchronizer's first stage
 scan-vmu_slice-skipped: $(SLICE_FINAL)
 	@mkdir -p $(SIM_CHECKS)/faults
 	@$(call expect_failure, python3 checks/scan_fault.py --top vmu_slice --fault skip $< \
@@ -52,12 +53,18 @@ xcheck-paca_vmu-unreset: $(TOP_NETLIST) $(SLICE_FINAL)
 	  checks/xcheck_run.sh $(SIM_CHECKS)/xcheck_paca_vmu_unreset xcheck_top_tb reset \
 	  $(SIM_CHECKS)/faults/top_unreset.v $(SLICE_FINAL), $(SIM_CHECKS)/faults/top_unreset.log, ld_valid is unknown)
 
+scan-synchronizer-last: tests/cases/scan_synchronizer_last.v
+	@mkdir -p $(SIM_CHECKS)/faults
+	@$(call expect_failure, checks/scan_run.sh $(SIM_CHECKS)/scan_synchronizer_last scan_synchronizer_last rst_n $<, \
+	  $(SIM_CHECKS)/faults/synchronizer_last.log, synchronizer first stage)
+
 $(TOP_PLACED): build/paca_vmu/3_place.odb
 	@mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(OPENROAD) -threads 1 checks/scan_write_netlist.tcl > /dev/null
 
 CHECK_SCRIPTS += scan-vmu_slice scan-paca_vmu xcheck-vmu_slice xcheck-paca_vmu
-CHECK_FAULTS += scan-vmu_slice-skipped scan-vmu_slice-unshifted xcheck-vmu_slice-unreset xcheck-paca_vmu-unreset
+CHECK_FAULTS += scan-vmu_slice-skipped scan-vmu_slice-unshifted scan-synchronizer-last xcheck-vmu_slice-unreset \
+  xcheck-paca_vmu-unreset
 
 .PHONY: scan-vmu_slice scan-paca_vmu xcheck-vmu_slice xcheck-paca_vmu scan-vmu_slice-skipped \
-  scan-vmu_slice-unshifted xcheck-vmu_slice-unreset xcheck-paca_vmu-unreset
+  scan-vmu_slice-unshifted scan-synchronizer-last xcheck-vmu_slice-unreset xcheck-paca_vmu-unreset
