@@ -113,10 +113,10 @@ early-paca_vmu: build/paca_vmu/1_synth.v
 
 # testbench and mutants at both levels, each into its own folder because a run empties it
 signoff-bench-paca_vmu:
-	$(SIGNOFF) signoff/paca_vmu.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_paca_vmu
+	$(SIGNOFF) signoff/paca_vmu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_paca_vmu
 
 signoff-bench-vmu_slice:
-	$(SIGNOFF) signoff/vmu_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_bench_vmu_slice
+	$(SIGNOFF) signoff/vmu_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_vmu_slice
 
 CI_CHECKS += signoff-bench-paca_vmu signoff-bench-vmu_slice vmu_slice-place check-vmu_slice early-vmu_slice early-paca_vmu
 CI_FAULTS += check-vmu_slice-turned
