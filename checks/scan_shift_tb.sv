@@ -69,7 +69,7 @@ module scan_shift_tb;
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: length %0d, %s, %0d bits compared, %0d mismatches", chain, chain_length(chain),
+      $display("chain %0d: length %0d, %0s, %0d bits compared, %0d mismatches", chain, chain_length(chain),
                chain_inverted(chain) ? "inverted" : "not inverted", compared[chain], mismatches[chain]);
       if (mismatches[chain] != 0 || compared[chain] < ALTERNATING + 2 * WALKING) failed++;
     end
