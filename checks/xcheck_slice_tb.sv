@@ -60,6 +60,9 @@ module xcheck_slice_tb;
   always @(posedge clk) edges++;
 
   // The top's reset tree holds rst_n low for at least one edge, so the slice is reset at edge 1 only.
+  // The slice has no control output. Its controls reach rd_local and ld_data through their load enables, so
+  // each is checked from the first edge that loads it with a written word (after a load's read at edge 11,
+  // after an emit at edge 13), and the SRAM controls from the reset on.
   localparam int CLEARED = 1;
   localparam int FIRST_READ = 11;
   localparam int FIRST_EMIT = 13;

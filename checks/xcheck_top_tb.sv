@@ -63,7 +63,8 @@ module xcheck_top_tb;
     return first_low + 3;
   endfunction
 
-  // checks, in the middle of every cycle
+  // Checks in the middle of every cycle. scan_out is left out, because with scan_en low it shows the last
+  // register of a slice chain, a data register that holds no defined value until it is loaded.
   int unknown = 0;
   bit responded = 1'b0;
   int responses = 0;
