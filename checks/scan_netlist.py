@@ -19,7 +19,6 @@ class Module:
     def __init__(self, name):
         self.name = name
         self.ports = []
-        self.directions = {}
         self.ranges = {}
         self.instances = []
         self.aliases = []
@@ -58,9 +57,9 @@ class Parser:
         self.index = 0
         self.path = path
 
-    def peek(self, offset=0):
-        if self.index + offset < len(self.items):
-            return self.items[self.index + offset][1]
+    def peek(self):
+        if self.index < len(self.items):
+            return self.items[self.index][1]
         return None
 
     def take(self, expected=None):
@@ -116,7 +115,7 @@ class Parser:
                 self.instance(module)
 
     def declaration(self, module):
-        direction = self.take()
+        self.take()
         bounds = None
         if self.peek() == "[":
             self.take("[")
@@ -129,8 +128,6 @@ class Parser:
             name = self.take_name()
             if bounds:
                 module.ranges[name] = bounds
-            if direction != "wire":
-                module.directions[name] = direction
             if self.peek() == ",":
                 self.take(",")
                 continue
@@ -229,7 +226,6 @@ class Connectivity:
         self.parent = {}
         for target, source in module.aliases:
             self.join(target, source)
-        self.loads = {}
         self.pins = {}
         for instance in module.instances:
             for pin, bits in instance.pins.items():

@@ -54,7 +54,7 @@ class Tracer:
             net = nets.find(f"scan_in[{index}]")
             last = None
             while True:
-                kind, target, inverters = self.successor(module, nets, net, f"{module.name} chain {index}")
+                kind, target, inverters = self.successor(nets, net, f"{module.name} chain {index}")
                 chain.inverters += inverters
                 chain.inverted ^= inverters & 1
                 if kind == "flop":
@@ -104,7 +104,7 @@ class Tracer:
         return chains
 
     # the next scan element after a net, through buffers and inverters only
-    def successor(self, module, nets, net, where):
+    def successor(self, nets, net, where):
         found = []
         queue = [(net, 0)]
         seen = {net}
