@@ -1,0 +1,2 @@
+read_db $::env(PLACED)
+write_verilog $::env(NETLIST)
