@@ -57,3 +57,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+[[extra_bench]]
+top = "vmu_slice_tb"
+files = ["tb/vmu_slice_tb.sv"]
+plusargs = ["+test=reads"]
