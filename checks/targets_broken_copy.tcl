@@ -25,6 +25,9 @@ switch $::env(FAULT) {
     }
     puts "added 2000 BUFx2 cells"
   }
+  default {
+    error "no fault named $::env(FAULT)"
+  }
 }
 
 write_db $::env(BROKEN)

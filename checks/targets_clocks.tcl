@@ -35,7 +35,7 @@ if {[llength $files] && !$limits} {
     with set_max_transition -clock_path"
 }
 
-puts "targets: NOT MEASURED port register skew and insertion delay, which sign-off's check clocks judges at every\
-  level and corner"
+puts "targets: NOT MEASURED port register skew and insertion delay, which sign-off's check clocks judges and\
+  reports (port_skew_ns, clock_arrival_clk_MODE_CORNER_ns) at every level and corner"
 puts "targets: [expr {$failures ? "$failures failed" : "all passed"}]"
 exit [expr {$failures > 0}]
