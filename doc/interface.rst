@@ -281,12 +281,14 @@ All slice inputs are driven by top registers, and all slice outputs by slice reg
      - 4 x 64
      - out
      - south
-     - this slice's four bank read registers, loaded at edge g+3 after a load's read
+     - this slice's four bank read registers, loaded at edge g+3 after a load's read and holding their value at
+       every other edge, after full and element-masked stores too; unspecified from reset until the bank's first
+       load
    * - ``ld_data``
      - 2 x 64
      - out
      - east
-     - response data of lanes 2p and 2p+1
+     - response data of lanes 2p and 2p+1, loaded at edge t+5 after an emit and held otherwise
    * - ``scan_en``
      - 1
      - in
@@ -304,4 +306,6 @@ All slice inputs are driven by top registers, and all slice outputs by slice reg
      - the slice's two chains
 
 Lane j of slice p is lane 2p+j of the top, and bank k of slice p is bank 4p+k. The top connects slice p's
-``rd_local`` bank k to field 4p+k of every slice's ``rd_bus``, the slice's own included.
+``rd_local`` bank k to field 4p+k of every slice's ``rd_bus``, the slice's own included. The top never grants bank
+k at edge g+1 after an element-masked store was granted on it at edge g (cycle rule 11), and the slice's merge
+relies on that, because a second access would change the row before the merged word is written at edge g+3.

@@ -180,7 +180,7 @@ Ingress and payload entries
 2. An entry is busy from the edge at which it is written until the edge at which its vector retires or its
    configuration packet is applied. At that edge it becomes free, and it can be written again from the next edge.
 3. ``req_ready`` is a register. At every edge it loads 1 when at least one entry is free after that edge, and 0
-   otherwise. The port is this register gated by the synchronized reset (see Reset).
+   otherwise. The port is this register gated by the synchronized reset and the reset tree (see Reset).
 4. The head is the oldest busy entry that has neither entered a slot nor been applied. The head can act at edge t
    only if it was written at edge t-1 or earlier.
 5. A configuration packet at the head is applied at edge t. The matrix register loads lane 0's
