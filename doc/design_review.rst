@@ -101,3 +101,13 @@ in this repository that covers it.
      - serious
      - ``req_ready`` and ``ld_valid`` are gated by the reset tree register as well as the synchronized reset.
      - protocol model of the link; bench run ``test=reset`` (reset low at one sampled edge)
+   * - S4
+     - The replay queue's slot fields load through clock gates enabled by ``enter_slot``, which comes from the
+       retire logic at the end of the arbitration loop. After the top's clock tree, each gate's clock pin leads
+       its registers by the gate and its subtree, and the gating check on ``enter_slot`` missed by 199 ps at SS
+       (run 13), on a loop that met timing by 0.5 ps with ideal clocks. Removing only the check would leave the
+       one-hot bank registers, which start the loop, clocked late.
+     - serious
+     - The slot fields load through an enable multiplexer on the free-running clock (specification, Clocks,
+       modes and scan). The 34 gates are gone, and the loop takes no exception.
+     - bench runs unchanged (all twelve pass); top clock tree and routed timing (runs 13 and 14)

@@ -152,26 +152,22 @@ module vmu_replay import vmu_pkg::*; (
     end
   end
 
-  // slot fields behind their own clock gates
+  // slot fields
+  // enter_slot comes from the retire logic at the end of the loop, and a clock gate would check it ahead of the
+  // edge by the depth of the gate's own subtree, so the fields load through an enable on the free-running clock
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic                  vector_clock;
     logic                  store_register;
     logic [TAG_BITS-1:0]   tag_register;
     logic [ENTRY_BITS-1:0] entry_register;
     logic [ROB_BITS-1:0]   rob_register;
 
-    vmu_clock_gate u_vector_gate (
-      .clk        (clk),
-      .enable     (enter_slot[s]),
-      .test_enable(scan_en),
-      .gated_clk  (vector_clock)
-    );
-
-    always_ff @(posedge vector_clock) begin
-      store_register <= head_store;
-      tag_register <= head_tag;
-      entry_register <= head_entry;
-      rob_register <= rob_count;
+    always_ff @(posedge clk) begin
+      if (enter_slot[s]) begin
+        store_register <= head_store;
+        tag_register <= head_tag;
+        entry_register <= head_entry;
+        rob_register <= rob_count;
+      end
     end
 
     assign slot_store[s] = store_register;
@@ -180,24 +176,18 @@ module vmu_replay import vmu_pkg::*; (
     assign slot_rob[s] = rob_register;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
-      logic                 lane_clock;
       logic [BANKS-1:0]     onehot_register;
       logic [BANK_BITS-1:0] bank_register;
       logic                 masked_register;
       logic                 active_register;
 
-      vmu_clock_gate u_lane_gate (
-        .clk        (clk),
-        .enable     (enter_slot[s]),
-        .test_enable(scan_en),
-        .gated_clk  (lane_clock)
-      );
-
-      always_ff @(posedge lane_clock) begin
-        onehot_register <= BANKS'(1) << head_bank[l];
-        bank_register <= head_bank[l];
-        masked_register <= head_masked[l];
-        active_register <= head_active[l];
+      always_ff @(posedge clk) begin
+        if (enter_slot[s]) begin
+          onehot_register <= BANKS'(1) << head_bank[l];
+          bank_register <= head_bank[l];
+          masked_register <= head_masked[l];
+          active_register <= head_active[l];
+        end
       end
 
       assign slot_onehot[s][l] = onehot_register;
