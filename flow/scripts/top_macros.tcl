@@ -17,9 +17,10 @@ foreach entry $slices {
   $inst setPlacementStatus FIRM
 }
 
-# request tap band west of each slice
+# Request tap band west of each slice. The blockage is soft, because the taps stand in it and a hard blockage
+# fails the placement check on them.
 foreach entry $slices {
   set index [lindex $entry 0]
-  create_blockage -region [list [expr {$slice_x - $request_band}] $slice_y($index) $slice_x \
+  create_blockage -soft -region [list [expr {$slice_x - $request_band}] $slice_y($index) $slice_x \
     [expr {$slice_y($index) + $slice_height}]]
 }
