@@ -20,6 +20,8 @@ global_placement -timing_driven -density $place_density
 # scan chains
 source $stitch_script
 
+source flow/scripts/top_request_taps.tcl
+
 # An endpoint left without a constraint fails the stage.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
