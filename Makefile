@@ -61,6 +61,7 @@ vmu_slice-views: $(SLICE_VIEWS) ;
 # The top places with its own stage script, which also reads the slice models, and takes a first global route.
 build/paca_vmu/3_place.stamp: build/paca_vmu/2_floorplan.odb FORCE
 	@tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_place.tcl flow/scripts/top_report.tcl \
+	  flow/scripts/top_request_taps.tcl \
 	  $(SLICE_VIEWS)
 
 build/paca_vmu/3_place.odb: build/paca_vmu/3_place.stamp
@@ -69,7 +70,7 @@ build/paca_vmu/3_place.odb: build/paca_vmu/3_place.stamp
 	  -rd width=520 -rd height=624 -r flow/scripts/top_image.py
 
 build/paca_vmu/3_groute.stamp: build/paca_vmu/3_place.odb FORCE
-	@tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_groute.tcl
+	@tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_groute.tcl flow/scripts/top_route_layers.tcl
 
 build/paca_vmu/reports/3_groute.txt: build/paca_vmu/3_groute.stamp
 	LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/3_groute.log flow/scripts/top_groute.tcl > /dev/null
@@ -121,20 +122,55 @@ signoff-bench-vmu_slice:
 CI_CHECKS += signoff-bench-paca_vmu signoff-bench-vmu_slice vmu_slice-place check-vmu_slice early-vmu_slice early-paca_vmu
 CI_FAULTS += check-vmu_slice-turned
 
-ci:
+# Runs every check of a list and every bad-input case of another, which must fail, and counts both.
+define run_checks
 	@passed=0; failed=0; \
-	for check in $(CI_CHECKS); do \
+	for check in $(1); do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$check failed"; fi; \
+	  else failed=$$((failed + 1)); echo "$@: $$check failed"; fi; \
 	done; \
-	for fault in $(CI_FAULTS); do \
-	  if $(MAKE) --no-print-directory $$fault; then failed=$$((failed + 1)); echo "ci: $$fault passed on a bad input"; \
+	for fault in $(2); do \
+	  if $(MAKE) --no-print-directory $$fault; then failed=$$((failed + 1)); echo "$@: $$fault passed on a bad input"; \
 	  else passed=$$((passed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+ci:
+	$(call run_checks,$(CI_CHECKS),$(CI_FAULTS))
+
+# Every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs. Each run is
+# recorded into runs/signoff.csv when SIGNOFF_RECORD=--record is given.
+signoff:
+	$(call run_checks,signoff-vmu_slice signoff-paca_vmu $(CHECK_SCRIPTS),$(CHECK_FAULTS))
 
 FORCE:
 
 .SECONDARY:
-.PHONY: all ci vmu_slice-views paca_vmu-groute signoff-bench-paca_vmu signoff-bench-vmu_slice check-vmu_slice check-vmu_slice-turned check-paca_vmu check-paca_vmu-turned early-vmu_slice early-paca_vmu FORCE
+.PHONY: all ci signoff vmu_slice-views paca_vmu-groute signoff-bench-paca_vmu signoff-bench-vmu_slice check-vmu_slice check-vmu_slice-turned check-paca_vmu check-paca_vmu-turned early-vmu_slice early-paca_vmu FORCE
+
+# Hand-off views for integration: both levels' GDS, netlists, parasitics, abstracts, timing models at slow,
+# typical and fast, and constraints by mode. The top's GDS holds the slices. The slice port budgets are in the
+# specification's section on port budgets.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typical fast
+
+$(HANDOFF)/paca_vmu.lef: build/paca_vmu/6_final.gds flow/scripts/handoff.tcl
+	VIEW=lef $(OPENROAD) -log build/paca_vmu/logs/handoff_lef.log flow/scripts/handoff.tcl > /dev/null
+
+$(HANDOFF)/paca_vmu_%.lib: build/paca_vmu/6_final.gds flow/scripts/handoff.tcl
+	VIEW=$* $(OPENROAD) -log build/paca_vmu/logs/handoff_$*.log flow/scripts/handoff.tcl > /dev/null
+
+handoff: $(HANDOFF)/paca_vmu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/paca_vmu_$(corner).lib) $(SLICE_VIEWS)
+	cp build/paca_vmu/6_final.gds $(HANDOFF)/paca_vmu.gds
+	cp build/paca_vmu/6_final.v $(HANDOFF)/paca_vmu.v
+	cp build/paca_vmu/6_final.spef $(HANDOFF)/paca_vmu.spef
+	cp build/vmu_slice/6_final.gds $(HANDOFF)/vmu_slice.gds
+	cp build/vmu_slice/6_final.v $(HANDOFF)/vmu_slice.v
+	cp build/vmu_slice/6_final.spef $(HANDOFF)/vmu_slice.spef
+	cp $(SLICE_VIEWS) $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
+
+.PHONY: handoff

@@ -45,6 +45,47 @@ build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.py flow/scripts/route_
 
 # whole sign-off of the routed slice
 signoff-vmu_slice: build/vmu_slice/6_final.gds
-	$(SIGNOFF) signoff/vmu_slice.toml --out build/signoff/vmu_slice
+	$(SIGNOFF) signoff/vmu_slice.toml --out build/signoff/vmu_slice $(SIGNOFF_RECORD)
 
 .PHONY: signoff-vmu_slice
+
+# The top's own clock tree, route and final stages, which read the slice views and the top's routing layers.
+# They run with eight threads.
+TOP_BACKEND := THREADS=8
+TOP_VIEWS := build/vmu_slice/views/vmu_slice.lef build/vmu_slice/views/vmu_slice_slow.lib \
+  build/vmu_slice/views/vmu_slice_fast.lib
+
+build/paca_vmu/4_cts.stamp: build/paca_vmu/3_place.odb FORCE
+	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_cts.tcl \
+	  flow/scripts/stage_reports.tcl $(TOP_VIEWS)
+
+build/paca_vmu/4_cts.odb: build/paca_vmu/4_cts.stamp
+	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/4_cts.log flow/scripts/top_cts.tcl > /dev/null
+
+build/paca_vmu/5_route.stamp: build/paca_vmu/4_cts.odb FORCE
+	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_route.tcl \
+	  flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+
+build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
+	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_route.tcl > /dev/null
+
+build/paca_vmu/6_final.stamp: build/paca_vmu/5_route.odb FORCE
+	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_final.tcl \
+	  flow/scripts/stage_reports.tcl
+
+build/paca_vmu/6_final.odb: build/paca_vmu/6_final.stamp
+	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/6_final.log flow/scripts/top_final.tcl > /dev/null
+
+build/paca_vmu/6_final.gds: build/paca_vmu/6_final.odb build/vmu_slice/6_final.gds flow/scripts/gds.py \
+  flow/scripts/route_image.py
+	klayout -zz -rd platform=$(ASAP7) -rd def_file=build/paca_vmu/6_final.def -rd gds_file=$@ -rd top=paca_vmu \
+	  -rd block_lefs=build/vmu_slice/views/vmu_slice.lef -rd block_gds=build/vmu_slice/6_final.gds \
+	  -r flow/scripts/gds.py > build/paca_vmu/logs/6_gds.log
+	klayout -zz -rd gds_file=$@ -rd image_file=build/paca_vmu/reports/6_final.png -rd width=520 -rd height=624 \
+	  -r flow/scripts/route_image.py
+
+# whole sign-off of the routed top
+signoff-paca_vmu: build/paca_vmu/6_final.gds
+	$(SIGNOFF) signoff/paca_vmu.toml --out build/signoff/paca_vmu $(SIGNOFF_RECORD)
+
+.PHONY: signoff-paca_vmu

@@ -116,3 +116,21 @@ taps.
      - 7,723
      - not run
      - 74,663
+   * - `12 <12_top_groute_routed_views.rst>`_
+     - ``paca_vmu``
+     - place, global route
+     - +0.5 (placed), -841.2 (routed estimate)
+     - 0 (placed)
+     - -4.9 (ideal clock)
+     - 6,885
+     - not run
+     - 74,731
+   * - `13 <13_top_cts_gates.rst>`_
+     - ``paca_vmu``
+     - clock tree, repair stopped
+     - -199.3
+     - -12,589.0
+     - -123.2 (SS), -87.8 (FF)
+     - not routed
+     - not run
+     - not reported

@@ -2,6 +2,9 @@ import re
 import sys
 import pya
 
+block_lefs = globals().get("block_lefs", "")
+block_gds = globals().get("block_gds", "")
+
 technology = pya.Technology()
 technology.load(platform + "/KLayout/asap7.lyt")
 options = technology.load_layout_options
@@ -15,7 +18,7 @@ lefdef.lef_files = [platform + "/lef/" + name for name in (
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x64.lef",
-)]
+)] + [path for path in block_lefs.split()]
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
@@ -28,6 +31,26 @@ for cell in layout.each_cell():
         cell.clear()
 for flavour in ("L", "R", "SL"):
     layout.read(platform + "/gds/asap7sc7p5t_28_%s_220121a.gds" % flavour)
+
+# Hardened blocks come from their own GDS. Each block cell is filled with that file's top cell, and the cells
+# that it places are taken by name from the kit's layouts read above.
+for path in block_gds.split():
+    source = pya.Layout()
+    source.read(path)
+    block = source.top_cell()
+    target = layout.cell(block.name)
+    if target is None:
+        print("gds: block %s from %s is not placed" % (block.name, path))
+        sys.exit(1)
+    for index in source.layer_indexes():
+        target.shapes(layout.layer(source.get_info(index))).insert(block.shapes(index))
+    for instance in block.each_inst():
+        child = layout.cell(instance.cell.name)
+        if child is None:
+            child = layout.create_cell(instance.cell.name)
+        array = instance.cell_inst.dup()
+        array.cell_index = child.cell_index()
+        target.insert(array)
 
 # top cell and the cells that it places
 result = pya.Layout()

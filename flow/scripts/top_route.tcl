@@ -1,0 +1,94 @@
+set checkpoint 4_cts
+source flow/scripts/load.tcl
+foreach corner {slow fast} {
+  read_liberty -corner $corner build/vmu_slice/views/vmu_slice_$corner.lib
+}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/scripts/top_route_layers.tcl
+
+# global route
+# Overflow stops the stage here, because detailed routing does not converge on an overflowing guide.
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on global-route wires
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 6
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# Detailed routing starts only with setup near closure on the global-route wires, which come out pessimistic.
+source flow/scripts/stage_reports.tcl
+set channel [open $reports/5_route_global.txt w]
+report_corner_slack $channel func
+close $channel
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pin fanout} -digits 1 > $reports/5_route_global_setup.txt
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$setup_slack < -30} {
+  error [format "setup slack %.1f ps on global-route wires is below -30 ps" $setup_slack]
+}
+write_db $build/5_global.odb
+
+# M6 over the slices for the detailed router
+# The global router needs M6 open in each slice's 0.54 um margin to reach the side pins, but the slice routes
+# signals there on M6 too. Before detailed routing the margin blockage is replaced by one over the whole slice
+# that leaves a window on each M6 pin's track, as wide as the pin, so that only the pin itself can be reached.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set clearance [expr {round(0.048 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vmu_slice"} continue
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x0 y0
+  set windows {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $m6} continue
+        set centre [expr {$y0 + ([$shape yMin] + [$shape yMax]) / 2}]
+        lappend windows [list [expr {$centre - $clearance}] [expr {$centre + $clearance}] \
+          [expr {$x0 + [$shape xMin]}] [expr {$x0 + [$shape xMax]}]]
+      }
+    }
+  }
+  set west [expr {[$box xMin] + round(0.216 * $dbu)}]
+  set east [expr {[$box xMax] - round(0.216 * $dbu)}]
+  odb::dbObstruction_create $block $m6 $west [$box yMin] $east [$box yMax]
+  foreach {side left right} [list west [$box xMin] $west east $east [$box xMax]] {
+    set low [$box yMin]
+    foreach window [lsort -integer -index 0 $windows] {
+      lassign $window bottom top pin_left pin_right
+      if {$pin_right <= $left || $pin_left >= $right} continue
+      if {$bottom > $low} {
+        odb::dbObstruction_create $block $m6 $left $low $right $bottom
+      }
+      set low $top
+    }
+    if {$low < [$box yMax]} {
+      odb::dbObstruction_create $block $m6 $left $low $right [$box yMax]
+    }
+  }
+}
+
+# detailed route
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_route_antennas.txt
+estimate_parasitics -global_routing
+report_clock_tree 5_route
+
+write_db $build/5_route.odb
