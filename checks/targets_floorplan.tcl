@@ -24,30 +24,29 @@ proc microns {block value} {
   expr {$value / double([$block getDbUnitsPerMicron])}
 }
 
-foreach file [list $::env(SLICE_FLOORPLAN) $::env(TOP_DATABASE)] {
-  if {![file readable $file]} {
-    result 0 input "$file is missing"
-  }
-}
-if {$failures} {
-  finish
-}
-
 # starting utilization of the slice: cells and SRAMs over the core, taps left out
-set block [read_block $::env(SLICE_FLOORPLAN)]
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP"} continue
-  set area [expr {$area + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+if {[file readable $::env(SLICE_FLOORPLAN)]} {
+  set block [read_block $::env(SLICE_FLOORPLAN)]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    set area [expr {$area + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
+  set utilization [expr {100.0 * $area / $core_area}]
+  result [expr {$utilization >= 52.5 && $utilization < 53.5}] utilization [format \
+    "slice floorplan %.2f%% (%.1f of %.1f um2), limit 53%% to the nearest percent" $utilization $area $core_area]
+} else {
+  result 0 input "$::env(SLICE_FLOORPLAN) is missing"
 }
-set core [$block getCoreArea]
-set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
-set utilization [expr {100.0 * $area / $core_area}]
-result [expr {$utilization >= 52.5 && $utilization < 53.5}] utilization \
-  [format "slice floorplan %.2f%% (%.1f of %.1f um2), limit 53%% to the nearest percent" $utilization $area $core_area]
 
 # channels between neighbouring slices, north to south
+if {![file readable $::env(TOP_DATABASE)]} {
+  result 0 input "$::env(TOP_DATABASE) is missing"
+  finish
+}
 set block [read_block $::env(TOP_DATABASE)]
 set slices {}
 foreach inst [$block getInsts] {
