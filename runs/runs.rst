@@ -134,3 +134,12 @@ taps.
      - not routed
      - not run
      - not reported
+   * - `14 <14_top_groute_trunks.rst>`_
+     - ``paca_vmu``
+     - place, global route, clock tree
+     - 0.0 (placed), -168.4 (routed estimate)
+     - 0 (placed)
+     - -4.8 (ideal clock)
+     - 12,212
+     - not run
+     - 75,879

@@ -11,9 +11,28 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # clock tree
 # The slices are sinks with the insertion delay of their views, so the tree builder clocks each slice pin early
-# by the latency of the slice's own tree and the slice registers line up with the top's.
+# by the latency of the slice's own tree and the slice registers line up with the top's. The slices and the
+# clock gates are macro sinks. Clusters of one crash the tree builder (signal 11 in writeClockNetsToDb).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 20 -repair_clock_nets
+
+# slice clock pins
+# The tree builder hangs two slices on one leaf net up to 60 um long, and the wire with both slices' pins gave
+# 224 ps of slew at SS (run 14), so each slice pin gets a buffer of its own beside it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "vmu_slice"} continue
+  set name [$inst getName]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -location [list [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+}
+foreach net [$block getNets] {
+  if {[string match u_slice_*_clock* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
 
 # legal placement of the tree
 estimate_parasitics -placement

@@ -14,6 +14,15 @@ set scan_master [$db findMaster $scan_cell]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# request trunk band
+# The band of the strip that carries the request trunks and their taps is kept free of other cells, because the
+# taps of a slice's 1,232 pins already take about half of the horizontal tracks in its row there (run 14).
+set trunk_band_east [expr {$slice_x - $request_band}]
+set trunk_band_width 80.0
+set band [odb::dbBlockage_create $block [expr {round(($trunk_band_east - $trunk_band_width) * $dbu)}] \
+  [[$block getCoreArea] yMin] [expr {round($slice_x * $dbu)}] [[$block getCoreArea] yMax]]
+$band setSoft
+
 # global placement
 global_placement -timing_driven -density $place_density
 

@@ -1,11 +1,10 @@
 # request bus trunks
-# Each request bit gets a vertical trunk of its own in a band of the strip west of the slices, and one tap buffer
-# on that trunk beside each slice's pin. Left to the Steiner trees, all 1,232 trunks would run along the slices'
-# west edges, where the taps cannot fan in (runs 09 to 12). The trunks are spread over the band in the pins'
-# north-to-south order with a stride of nine, so that neighbouring pins' buffers stand a buffer width apart.
+# Each request bit gets a vertical trunk of its own in the trunk band of the strip west of the slices, and one
+# tap buffer on that trunk beside each slice's pin. Left to the Steiner trees, all 1,232 trunks would run along
+# the slices' west edges, where the taps cannot fan in (runs 09 to 12). The trunks are spread over the band in
+# the pins' north-to-south order with a stride of nine, so that neighbouring pins' buffers stand a buffer width
+# apart.
 set tap_master [$db findMaster BUFx2_ASAP7_75t_L]
-set band_east [expr {$slice_x - $request_band}]
-set band_width 80.0
 set stride 9
 
 set slices {}
@@ -35,7 +34,7 @@ set taps 0
 set index 0
 foreach entry $pins {
   set name [lindex $entry 0]
-  set trunk [expr {$band_east - $band_width * (($index * $stride) % $count + 0.5) / $count}]
+  set trunk [expr {$trunk_band_east - $trunk_band_width * (($index * $stride) % $count + 0.5) / $count}]
   foreach slice $slices {
     set inst [lindex $slice 1]
     set pin [$inst findITerm $name]
@@ -57,4 +56,4 @@ foreach entry $pins {
   }
   incr index
 }
-puts "request taps: $taps buffers on $count trunks between x [format %.2f [expr {$band_east - $band_width}]] and [format %.2f $band_east] um"
+puts "request taps: $taps buffers on $count trunks between x [format %.2f [expr {$trunk_band_east - $trunk_band_width}]] and [format %.2f $trunk_band_east] um"
