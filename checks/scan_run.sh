@@ -36,7 +36,7 @@ start=$(date +%s)
 iverilog -g2012 -DSCAN_TOP="$top" -I"$out" -s scan_shift_tb -o "$out/scan.vvp" \
   checks/scan_shift_tb.sv checks/scan_flops.v tb/models/fakeram_256x64.sv "$out"/netlist_*.v \
   "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$models"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  "$models"/empty.v > "$out/compile.log" 2>&1 || fail "compilation, see $out/compile.log"
+  "$models"/empty.v > "$out/compile.log" 2>&1 || fail "compilation, $(grep -m 1 error "$out/compile.log")"
 timeout "${SCAN_TIMEOUT:-5400}" vvp -n "$out/scan.vvp" > "$out/scan.log" 2>&1
 status=$?
 grep -E "^(chain|[0-9]+ edges|SCAN)" "$out/scan.log" | head -n 40

@@ -24,7 +24,7 @@ checks/scan_prepare.sh "$out" "$@" || fail "netlist copy"
 iverilog -g2012 -s "$bench" -o "$out/xcheck.vvp" checks/xcheck_fakeram.sv "checks/$bench.sv" checks/scan_flops.v \
   "$out"/netlist_*.v "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v \
   "$models"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$models"/empty.v > "$out/compile.log" 2>&1 \
-  || fail "compilation, see $out/compile.log"
+  || fail "compilation, $(grep -m 1 error "$out/compile.log")"
 
 # every run is judged, and the first failure decides
 failed=""
