@@ -111,3 +111,13 @@ in this repository that covers it.
      - The slot fields load through an enable multiplexer on the free-running clock (specification, Clocks,
        modes and scan). The 34 gates are gone, and the loop takes no exception.
      - bench runs unchanged (all twelve pass); top clock tree and routed timing (runs 13 and 14)
+   * - S5
+     - Each request bit reaches eight pins at the same x on the slices' west edges, so its Steiner tree runs its
+       trunk along that edge. All 1,232 trunks and their repeaters then crowd the last gcells before the column,
+       where a slice row's taps already need about half of the horizontal tracks, and the top's global route
+       overflowed by 6,885 to 13,010 (runs 09 to 12).
+     - serious
+     - Every request bit gets a trunk of its own in an 80 um band of the strip, with a tap buffer beside each
+       slice's pin, placed before global placement. The band and the channels over the column are kept free of
+       other cells during global placement (specification, Physical plan).
+     - top global route, with its overflow recorded (runs 14 to 17)

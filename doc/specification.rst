@@ -607,7 +607,13 @@ M7, which runs north to south. The read data therefore runs as one straight M7 l
 a pin at the same x on the south edge of every slice, interleaved by bit and then bank so that each 32-to-1 select
 is local, and each slice's ``rd_local`` pins beside the ``rd_bus`` pins of the same bit. The request bus does not
 cross the column. It runs north to south over the strip and enters each slice on its west edge, where the four
-16-to-1 selects of the crossbar sit, so the slices' north edges carry no pins. At 53% starting utilization a slice
+16-to-1 selects of the crossbar sit, so the slices' north edges carry no pins. Each request bit has a trunk of its
+own in a band of the strip 80 um wide, which ends 8.64 um west of the column, and a tap buffer on that trunk
+beside each slice's pin. The trunks are spread over the band in the pins' north-to-south order with a stride of
+nine. Left to their Steiner trees, all trunks would run along the slices' west edges, where a slice row's 1,282
+pins already need about half of the horizontal tracks. During global placement the band and the channels over the
+column are kept free of other cells, so that the arbitration cluster stands west of the band and the channels
+hold the read-data repeaters. At 53% starting utilization a slice
 is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than the 3,280 bits of both buses. With
 the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
 global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
@@ -720,7 +726,8 @@ worst path inside the placed slice (run record 03), both at SS with estimated wi
      - the top's ``ld_`` budget of 560 plus 0.6 x 30
      - slice part 254
 
-The request bus arrives at the slices 314 ps later than its budget, because it runs over the full height of the
-strip with four to eight repeaters a bit. The slice's own part of those paths leaves room for it, so the budgets
-of ``lane_*`` and ``rd_bus`` are to be moved toward the placed figures before the slice is signed off, and flat
-timing across the levels judges the sum. The budgets are handed over with the design in these constraints.
+The request bus arrived at the slices 314 ps later than its budget in the first top placement (run 09), because
+it runs over the full height of the strip. The slice's own part of those paths leaves room for it: on the routed
+slice's views the placed request bus meets the slice's input paths with 45.9 to 75.0 ps to spare (runs 14 and
+16). The budgets of ``lane_*`` and ``rd_bus`` are still to be moved toward these figures before the slice is
+signed off, and flat timing across the levels judges the sum. The budgets are handed over with the design in these constraints.

@@ -143,3 +143,12 @@ taps.
      - 12,212
      - not run
      - 75,879
+   * - `15 and 16 <16_top_place_column_blocked.rst>`_
+     - ``paca_vmu``
+     - place
+     - +0.3 (run 15), -77.2 (run 16)
+     - 0 (run 15), -6,433.8 (run 16)
+     - -7.9 (run 15), -8.2 (run 16), ideal clock
+     - not routed
+     - not run
+     - 80,837 (run 16)

@@ -16,20 +16,37 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # request trunk band
 # The band of the strip that carries the request trunks and their taps is kept free of other cells, because the
-# taps of a slice's 1,232 pins already take about half of the horizontal tracks in its row there (run 14).
+# taps of a slice's 1,232 pins already take about half of the horizontal tracks in its row there (run 14). The
+# channels and margins over the column are kept for the read-data repeaters, because the global placer filled
+# them with request registers once the band was closed (run 15). Both blockages guide global placement only and
+# are removed before repeaters are inserted, since the legalizer keeps cells out of a soft blockage too (run 16).
+set core [$block getCoreArea]
 set trunk_band_east [expr {$slice_x - $request_band}]
 set trunk_band_width 80.0
 set band [odb::dbBlockage_create $block [expr {round(($trunk_band_east - $trunk_band_width) * $dbu)}] \
-  [[$block getCoreArea] yMin] [expr {round($slice_x * $dbu)}] [[$block getCoreArea] yMax]]
+  [$core yMin] [expr {round($slice_x * $dbu)}] [$core yMax]]
 $band setSoft
+set column [odb::dbBlockage_create $block [expr {round($slice_x * $dbu)}] [$core yMin] \
+  [expr {round(($slice_x + $slice_width) * $dbu)}] [$core yMax]]
+$column setSoft
+
+# The taps stand on their trunks from the start, and stay fixed through global placement so that the request
+# registers are drawn toward the band rather than toward the slice pins.
+source flow/scripts/top_request_taps.tcl
+foreach tap $request_taps {
+  $tap setPlacementStatus FIRM
+}
 
 # global placement
 global_placement -timing_driven -density $place_density
+foreach tap $request_taps {
+  $tap setPlacementStatus PLACED
+}
+odb::dbBlockage_destroy $band
+odb::dbBlockage_destroy $column
 
 # scan chains
 source $stitch_script
-
-source flow/scripts/top_request_taps.tcl
 
 # An endpoint left without a constraint fails the stage.
 sta::redirect_string_begin

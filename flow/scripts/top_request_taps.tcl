@@ -30,7 +30,7 @@ if {$count != 1232} {
   error "request taps: $count lane pins on [$first_slice getName], expected 1232"
 }
 
-set taps 0
+set request_taps {}
 set index 0
 foreach entry $pins {
   set name [lindex $entry 0]
@@ -44,7 +44,7 @@ foreach entry $pins {
     }
     lassign [$pin getAvgXY] found x y
     set tap [odb::dbInst_create $block $tap_master request_tap_[lindex $slice 0]_$index]
-    set branch [odb::dbNet_create $block request_tap_[lindex $slice 0]_$index]
+    set branch [odb::dbNet_create $block request_branch_[lindex $slice 0]_$index]
     $pin disconnect
     [$tap findITerm A] connect $net
     [$tap findITerm Y] connect $branch
@@ -52,8 +52,8 @@ foreach entry $pins {
     $tap setLocation [expr {round($trunk * $dbu) - [$tap_master getWidth] / 2}] \
       [expr {$y - [$tap_master getHeight] / 2}]
     $tap setPlacementStatus PLACED
-    incr taps
+    lappend request_taps $tap
   }
   incr index
 }
-puts "request taps: $taps buffers on $count trunks between x [format %.2f [expr {$trunk_band_east - $trunk_band_width}]] and [format %.2f $trunk_band_east] um"
+puts "request taps: [llength $request_taps] buffers on $count trunks between x [format %.2f [expr {$trunk_band_east - $trunk_band_width}]] and [format %.2f $trunk_band_east] um"

@@ -11,8 +11,8 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 The design is **not signed off**. The slice is routed to a GDS with no router or DRC marker and passes LVS, and
 its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, electrical), all listed in
-`signoff/pending`. The top is placed within 0.1 ps of its setup target and globally routed twice, still with overflow; its clock
-tree, detailed routing and GDS are still open.
+`signoff/pending`. The top is placed with its request bus on trunks of its own, but its global route still
+overflows, so it has no detailed route, GDS or whole sign-off run yet (runs 12 to 16).
 
 ## Targets and results
 
@@ -20,12 +20,12 @@ tree, detailed routing and GDS are still open.
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +31.4 ps routed and extracted, sign-off | run 08 |
 | hold at SS and FF, slice | 8 ps uncertainty | +9.8 ps at SS, -0.5 ps at FF (2 endpoints, open) | run 08 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | -0.1 ps placed, estimated wires, ideal clock | run 09 |
-| top global route | no overflow | 13,010 overflows; a fifth of the spine bits leave M7 (open) | run 09 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | 0.0 ps placed with an ideal clock; -168.4 ps on global-route wires | run 14 |
+| top global route | no overflow | 12,212 overflows, west of the slice column (open) | run 14 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
-| SLVT share | at most 32% of cells | top 8.2% (synthesis), slice 0% | run 04 |
+| SLVT share | at most 32% of cells | top 8.0% (synthesis, 3,718 of 46,209), slice 0% | run 14, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 08 |
 | static IR drop, top | 2.0% of the 3% per rail | not measured (top not routed) | |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
@@ -40,18 +40,28 @@ First synthesis counts (the planned size in the specification follows them):
 | `vmu_slice`, each | 10,426 | 1,248 | 1,348 |
 | `paca_vmu` top logic | 43,380 | 9,199 | 5,584 |
 
+The top's count rose to 46,209 cells (5,829 um2) when the replay queue's slot fields lost their clock gates
+(design review S4).
+
 ## Status
 
 Closed: the specification, the interface, the design review, the protocol models, the RTL at full size, the
-self-checking testbench with its reference model (all twelve runs pass; 30 of 30 and 20 of 20 mutants caught at
-the top, 30 of 30 and 19 of 20 at the slice), constraints for modes `func` and `shift` at both levels, placement of
-both levels within about 5% of the period, and a routed slice with its GDS.
+self-checking testbench with its reference model (all twelve runs pass), a slice-level bench that checks the
+slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at both levels, in CI), mutants (30 of
+30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
+slice with its GDS and a whole sign-off run.
 
 Open, each with its figure in `signoff/pending`: the slice's hold at FF, clock-pin slew and two electrical items,
-and every layout and timing check of the top, which is not routed yet. The surviving slice mutant
-(`request_load` of bank 1 stuck at 1) changes only the slice's `rd_local` port between reads, which the top's
-testbench cannot see. `make signoff` does not exist yet, and the hand-off views are not built. RTL freeze has not
-been declared.
+and every layout and timing check of the top, whose global route still overflows. The project's own checks (flat
+timing, scan shift through every chain, a four-state run after reset, and the target measurements below) are
+written and run on the routed slice and the placed top; they cannot pass until the top has a final netlist and
+parasitics, and each such miss is listed in `signoff/pending`. RTL freeze has not been declared, because the top's
+closure may still call for RTL changes (the last one, review item S4, came from the top's first clock tree).
+
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
+`make handoff` collects the hand-off views. Both stop at the top's route today. The handed-over constraints
+source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract leaves out
+its M6 obstruction, which the top replaces by routing blockages of its own.
 
 ## Tools
 
@@ -65,7 +75,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on both levels for the lock, design, bench and mutants checks, takes the slice through synthesis,
+It runs `signoff` on both levels for the lock, design, bench, mutants and coverage checks, takes the slice through synthesis,
 floorplan and placement, checks the placed slice against the floorplan and scan targets (and checks that this check
 fails on a slice with one SRAM turned), and runs `signoff run --early` on the placed slice and on the top's
 netlist. Other targets:
@@ -79,6 +89,13 @@ netlist. Other targets:
 | `make signoff-vmu_slice` | the whole sign-off run of the slice |
 | `make paca_vmu-place` | top through placement, on the slice's views |
 | `make paca_vmu-groute` | the top's global route, with the overflow per layer |
+| `make paca_vmu-final` | top through clock tree, routing, fill, database, netlist and GDS with the slices merged in |
+| `make signoff` | every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs |
+| `make handoff` | GDS, netlists, SPEF, abstracts, timing models at three corners and constraints of both levels |
+| `make flat-timing` | flat timing of both levels' final netlists and parasitics, every mode and corner |
+| `make scan-paca_vmu`, `make scan-vmu_slice` | scan shift through every chain of a level's final netlist |
+| `make xcheck-paca_vmu`, `make xcheck-vmu_slice` | four-state run in Icarus: no unknown control output after reset |
+| `make targets-slvt`, `make targets-floorplan`, `make targets-clocks` | targets that sign-off does not measure |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes, not their
 dates. Runs use `THREADS=8` by default and repeat exactly at a fixed thread count.
