@@ -64,4 +64,10 @@ Both blockages guide global placement only, and are removed before repeater inse
 Not checked
 -----------
 
-Run 15's global route was started and is recorded in run 17 if it finished. Run 16 was not routed.
+Run 15's global route ended with 45,214 overflows (M6 21,958, M4 8,212, M2 7,482), most of them from the request
+registers and repeaters in the channels. Run 16 was not routed.
+
+A third placement that removed both blockages after global placement gave the same figures as run 16. The
+read-data repeaters that moved are made by the timing-driven global placer's own repeater insertion, inside the
+placer and therefore under its blockages: ``rd_bus[1941]`` from slice 7 ran through ``place50197`` at x 40.5 um. So
+the column blockage is dropped, and the fixed taps alone keep the request registers out of the channels.

@@ -15,23 +15,19 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # request trunk band
-# The band of the strip that carries the request trunks and their taps is kept free of other cells, because the
-# taps of a slice's 1,232 pins already take about half of the horizontal tracks in its row there (run 14). The
-# channels and margins over the column are kept for the read-data repeaters, because the global placer filled
-# them with request registers once the band was closed (run 15). Both blockages guide global placement only and
-# are removed before repeaters are inserted, since the legalizer keeps cells out of a soft blockage too (run 16).
+# The band of the strip that carries the request trunks and their taps is kept free of other cells during global
+# placement, because the taps of a slice's 1,232 pins already take about half of the horizontal tracks in its row
+# there (run 14). The blockage is removed before repeater insertion, since the legalizer keeps cells out of a soft
+# blockage too.
 set core [$block getCoreArea]
 set trunk_band_east [expr {$slice_x - $request_band}]
 set trunk_band_width 80.0
 set band [odb::dbBlockage_create $block [expr {round(($trunk_band_east - $trunk_band_width) * $dbu)}] \
   [$core yMin] [expr {round($slice_x * $dbu)}] [$core yMax]]
 $band setSoft
-set column [odb::dbBlockage_create $block [expr {round($slice_x * $dbu)}] [$core yMin] \
-  [expr {round(($slice_x + $slice_width) * $dbu)}] [$core yMax]]
-$column setSoft
 
 # The taps stand on their trunks from the start, and stay fixed through global placement so that the request
-# registers are drawn toward the band rather than toward the slice pins.
+# registers are drawn toward the band rather than into the channels beside the slice pins (run 15).
 source flow/scripts/top_request_taps.tcl
 foreach tap $request_taps {
   $tap setPlacementStatus FIRM
@@ -43,7 +39,6 @@ foreach tap $request_taps {
   $tap setPlacementStatus PLACED
 }
 odb::dbBlockage_destroy $band
-odb::dbBlockage_destroy $column
 
 # scan chains
 source $stitch_script
