@@ -211,7 +211,7 @@ All slice inputs are driven by top registers, and all slice outputs by slice reg
      - 1
      - in
      - west
-     - synchronous reset, active low, from the top's reset tree
+     - synchronous reset, active low, from the top's reset tree; one edge low clears every register of the slice
    * - ``lane_row``
      - 16 x 8
      - in
@@ -288,7 +288,8 @@ All slice inputs are driven by top registers, and all slice outputs by slice reg
      - 2 x 64
      - out
      - east
-     - response data of lanes 2p and 2p+1, loaded at edge t+5 after an emit and held otherwise
+     - response data of lanes 2p and 2p+1, loaded at edge t+5 after an emit and held otherwise; unspecified from
+       reset until the first emit
    * - ``scan_en``
      - 1
      - in
