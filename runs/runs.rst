@@ -152,3 +152,12 @@ taps.
      - not routed
      - not run
      - 80,837 (run 16)
+   * - `17 <17_top_groute_clean.rst>`_
+     - ``paca_vmu``
+     - place, global route, clock tree
+     - +0.4 (placed), -33.6 (routed estimate)
+     - 0 (placed)
+     - -7.8 (ideal clock)
+     - 1
+     - not run
+     - 75,398
