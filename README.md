@@ -11,8 +11,9 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 The design is **not signed off**. The slice is routed to a GDS with no router or DRC marker and passes LVS, and
 its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, electrical), all listed in
-`signoff/pending`. The top is placed with its request bus on trunks of its own, but its global route still
-overflows, so it has no detailed route, GDS or whole sign-off run yet (runs 12 to 16).
+`signoff/pending`. The top is placed with its request bus on trunks of its own, and its global route overflows
+in one gcell only (run 17), but its clock tree is not repaired yet, so it has no detailed route, GDS or whole
+sign-off run.
 
 ## Targets and results
 
@@ -20,12 +21,12 @@ overflows, so it has no detailed route, GDS or whole sign-off run yet (runs 12 t
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +31.4 ps routed and extracted, sign-off | run 08 |
 | hold at SS and FF, slice | 8 ps uncertainty | +9.8 ps at SS, -0.5 ps at FF (2 endpoints, open) | run 08 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | 0.0 ps placed with an ideal clock; -168.4 ps on global-route wires | run 14 |
-| top global route | no overflow | 12,212 overflows, west of the slice column (open) | run 14 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | +0.4 ps placed with an ideal clock; -33.6 ps on global-route wires | run 17 |
+| top global route | no overflow | 1 overflow, in one M6 gcell (open) | run 17 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
-| SLVT share | at most 32% of cells | top 8.0% (synthesis, 3,718 of 46,209), slice 0% | run 14, `make targets-slvt` |
+| SLVT share | at most 32% of cells | top 8.0% at synthesis (3,718 of 46,209 cells), 2.8% placed with repeaters; slice 0% | run 14, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 08 |
 | static IR drop, top | 2.0% of the 3% per rail | not measured (top not routed) | |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
@@ -52,7 +53,7 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 slice with its GDS and a whole sign-off run.
 
 Open, each with its figure in `signoff/pending`: the slice's hold at FF, clock-pin slew and two electrical items,
-and every layout and timing check of the top, whose global route still overflows. The project's own checks (flat
+and every layout and timing check of the top, which is not routed yet. The project's own checks (flat
 timing, scan shift through every chain, a four-state run after reset, and the target measurements below) are
 written and run on the routed slice and the placed top; they cannot pass until the top has a final netlist and
 parasitics, and each such miss is listed in `signoff/pending`. RTL freeze has not been declared, because the top's
