@@ -161,3 +161,12 @@ taps.
      - 1
      - not run
      - 75,398
+   * - `18 <18_top_cts_repaired.rst>`_
+     - ``paca_vmu``
+     - clock tree and repair
+     - -55.4
+     - -181.7
+     - -91.2 (SS), -75.3 (FF)
+     - not routed
+     - not run
+     - 76,739
