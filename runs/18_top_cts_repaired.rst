@@ -47,7 +47,21 @@ to each slice's clock pin, and the register tree under it, with the slices' view
 branch taps rather than by delay chains. The gated pointer registers of the arbiters then need either a tree
 balanced through their gates or the loop treatment of design review S4.
 
+Global route after the tree
+---------------------------
+
+The route stage (``make build/paca_vmu/5_route.odb``) was started on this database. Its global route, with 50
+congestion iterations allowed, ended without overflow in 3 minutes 15 seconds::
+
+    M2             3625237        996590           27.49%             0 /  0 /  0
+    M4             4014902        629504           15.68%             0 /  0 /  0
+    M6             3118996         80854            2.59%             0 /  0 /  0
+    M7             4260426       1310985           30.77%             0 /  0 /  0
+    Total         23131118       4568227           19.75%             0 /  0 /  0
+    Total wirelength: 2755961 um
+
 Not checked
 -----------
 
-The route stage was started on this database when the session's runs were stopped; no detailed route exists.
+The stage was stopped during its repair on global-route wires, when the session's runs ended, so neither the
+timing on those wires nor any detailed route exists.

@@ -163,10 +163,10 @@ taps.
      - 75,398
    * - `18 <18_top_cts_repaired.rst>`_
      - ``paca_vmu``
-     - clock tree and repair
+     - clock tree and repair, global route
      - -55.4
      - -181.7
      - -91.2 (SS), -75.3 (FF)
-     - not routed
+     - 0
      - not run
      - 76,739

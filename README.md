@@ -12,8 +12,9 @@ slice, `vmu_slice`, each holding four SRAMs.
 The design is **not signed off**. The slice is routed to a GDS with no router or DRC marker and passes LVS, and
 its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, electrical), all listed in
 `signoff/pending`. The top is placed with its request bus on trunks of its own, and its global route overflows
-in one gcell only (run 17). Its first repaired clock tree misses setup by 55.4 ps and hold by 91.2 ps at SS
-(run 18), and it has no detailed route, GDS or whole sign-off run yet.
+in one gcell after placement (run 17) and not at all after the clock tree (run 18). That first repaired tree
+misses setup by 55.4 ps and hold by 91.2 ps at SS, and the top has no detailed route, GDS or whole sign-off run
+yet.
 
 ## Targets and results
 
@@ -22,7 +23,7 @@ in one gcell only (run 17). Its first repaired clock tree misses setup by 55.4 p
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +31.4 ps routed and extracted, sign-off | run 08 |
 | hold at SS and FF, slice | 8 ps uncertainty | +9.8 ps at SS, -0.5 ps at FF (2 endpoints, open) | run 08 |
 | setup at SS, top | 1.111 ns, 30 ps uncertainty | +0.4 ps placed with an ideal clock; -33.6 ps on global-route wires | run 17 |
-| top global route | no overflow | 1 overflow, in one M6 gcell (open) | run 17 |
+| top global route | no overflow | none after the clock tree; detailed routing not yet run | run 18 |
 | setup and hold at SS, top, after the tree | 30 and 8 ps uncertainty | -55.4 ps setup, -91.2 ps hold, estimated wires (open) | run 18 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
