@@ -121,3 +121,23 @@ in this repository that covers it.
        slice's pin, placed before global placement. The band and the channels over the column are kept free of
        other cells during global placement (specification, Physical plan).
      - top global route, with its overflow recorded (runs 14 to 17)
+   * - S6
+     - Each bank arbiter's pointer loads through a clock gate enabled by its requests, which start the
+       arbitration loop. After the top's first repaired clock tree, the pointer registers behind the 32 gates
+       and the slot registers on plain leaves were clocked far enough apart that hold repair left -82 ps on the
+       path from a pointer to a slot register, where the loop leaves no room for hold buffers (run 18), and each
+       gate checks its enable ahead of the edge by the gate and its subtree, as in S4.
+     - serious
+     - The pointers load through an enable multiplexer on the free-running clock (specification, Clocks, modes
+       and scan). The 32 gates are gone, the arbiter has no scan enable, and the loop takes no exception.
+     - bench runs unchanged (all twelve pass); top clock tree (run 19)
+   * - S7
+     - Each ingress entry clocks all of its 1,306 registers, the input registers of ``req_``, through one gate,
+       and the tree builder put six levels of buffers below it against one or two below the other gates. In a
+       trial of the top's tree on the placement of run 17, the entry registers were clocked up to 110 ps after
+       the registers that the input budgets count from, and the first hold paths missed by 100 ps at SS; the
+       clocks check of sign-off allows port registers 5% of the period from their mean.
+     - serious
+     - Each entry has a gate for each lane's fields (81 registers) and one for its header fields, all with the
+       entry's write enable (specification, Clocks, modes and scan).
+     - bench runs unchanged (all twelve pass); top clock tree (run 19)

@@ -348,9 +348,12 @@ Clocks, modes and scan
 There is one clock, ``clk``. Mode ``func`` times it at 1.111 ns with ``scan_en`` held low. Mode ``shift`` times
 it at 10 ns with ``scan_en`` free. Every register is a scan flop, and every register group with a load enable is
 clocked through a ``vmu_clock_gate`` (``ICGx1``) whose test enable is ``scan_en``. Registers updated in every
-cycle have no clock gate, and neither have the replay queue's slot fields. Their enable comes from the retire
-logic at the end of the arbitration loop, and a gate would check it ahead of the edge by the delay of the gate and
-its subtree, so they load through an enable multiplexer instead.
+cycle have no clock gate, and neither have the replay queue's slot fields and the bank arbiters' pointers. Their
+enables come from the arbitration loop (the retire logic at its end, and the requests at its start), and a gate
+would check them ahead of the edge by the delay of the gate and its subtree, so they load through an enable
+multiplexer instead. No gate clocks more than about 80 registers, so that the clock tree below every gate has
+about the depth of the others: each ingress entry has a gate for each lane's address, data and enable fields (81
+registers) and one for its header fields.
 
 The top has 16 scan chains. Chain ``2p+c`` runs from ``scan_in[2p+c]`` through top registers placed beside slice
 ``p``, then through that slice's chain ``c``, to ``scan_out[2p+c]``. Chains are stitched by location after

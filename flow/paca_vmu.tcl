@@ -75,4 +75,3 @@ set stitch_script flow/scripts/top_stitch.tcl
 
 # global route
 set column_adjustment_m7 0.0
-set pin_band 4.32

@@ -106,7 +106,6 @@ module paca_vmu import vmu_pkg::*; (
   vmu_replay u_replay (
     .clk            (clk),
     .reset_n        (top_reset_n),
-    .scan_en        (scan_en),
     .head_vector    (head_vector),
     .head_store     (head_store),
     .head_tag       (head_tag),

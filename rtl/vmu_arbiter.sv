@@ -1,7 +1,6 @@
 module vmu_arbiter import vmu_pkg::*; (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             scan_en,
   input  logic [LANES-1:0] request,
   input  logic [LANES-1:0] request_old,
   input  logic             old_only,
@@ -63,22 +62,17 @@ module vmu_arbiter import vmu_pkg::*; (
   assign grant = old_only ? old_pick : all_pick;
 
   // pointer update
-  logic pointer_clock;
-
-  vmu_clock_gate u_pointer_gate (
-    .clk        (clk),
-    .enable     ((|request) | ~reset_n),
-    .test_enable(scan_en),
-    .gated_clk  (pointer_clock)
-  );
-
-  always_ff @(posedge pointer_clock) begin
+  // The pointer loads through an enable multiplexer on the free-running clock rather than a clock gate, because
+  // its enable comes from the request logic of the arbitration loop (specification, Clocks, modes and scan).
+  always_ff @(posedge clk) begin
     if (!reset_n)
       pointer_mask <= '0;
-    else if (old_only)
-      pointer_mask <= old_next_mask;
-    else
-      pointer_mask <= all_next_mask;
+    else if (|request) begin
+      if (old_only)
+        pointer_mask <= old_next_mask;
+      else
+        pointer_mask <= all_next_mask;
+    end
   end
 
 endmodule

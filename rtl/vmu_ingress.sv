@@ -65,8 +65,12 @@ module vmu_ingress import vmu_pkg::*; (
   logic [ENTRIES-1:0][LANES-1:0][ADDR_BITS-1:0] entry_addr;
   logic [ENTRIES-1:0][MATRIX_BITS-1:0]          entry_matrix;
 
+  // Each entry's lanes load through gates of their own, one for each lane and one for the header fields, so
+  // that no gate clocks more than about 80 registers and the clock tree below every gate has the depth of the
+  // other gated groups (specification, Clocks, modes and scan).
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic                            entry_clock;
+    logic [LANES-1:0]                lane_clock;
     logic                            config_register;
     logic                            store_register;
     logic [TAG_BITS-1:0]             tag_register;
@@ -87,9 +91,21 @@ module vmu_ingress import vmu_pkg::*; (
       store_register <= req_store;
       tag_register <= req_tag;
       sequence_register <= write_sequence;
-      addr_register <= req_addr;
-      data_register <= req_data;
-      enable_register <= req_enable;
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane_gate
+      vmu_clock_gate u_lane_gate (
+        .clk        (clk),
+        .enable     (write[e]),
+        .test_enable(scan_en),
+        .gated_clk  (lane_clock[l])
+      );
+
+      always_ff @(posedge lane_clock[l]) begin
+        addr_register[l] <= req_addr[l];
+        data_register[l] <= req_data[l];
+        enable_register[l] <= req_enable[l];
+      end
     end
 
     assign entry_config[e] = config_register;

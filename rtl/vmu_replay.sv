@@ -1,7 +1,6 @@
 module vmu_replay import vmu_pkg::*; (
   input  logic                                 clk,
   input  logic                                 reset_n,
-  input  logic                                 scan_en,
 
   input  logic                                 head_vector,
   input  logic                                 head_store,
@@ -79,7 +78,6 @@ module vmu_replay import vmu_pkg::*; (
     vmu_arbiter u_arbiter (
       .clk        (clk),
       .reset_n    (reset_n),
-      .scan_en    (scan_en),
       .request    (request[b]),
       .request_old(request_old[b]),
       .old_only   (old_only[b]),
