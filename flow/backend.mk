@@ -64,14 +64,24 @@ build/paca_vmu/4_cts.odb: build/paca_vmu/4_cts.stamp
 
 build/paca_vmu/5_route.stamp: build/paca_vmu/4_cts.odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_route.tcl \
-	  flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
 
 build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_route.tcl > /dev/null
 
-build/paca_vmu/6_final.stamp: build/paca_vmu/5_route.odb FORCE
+# A timing ECO on the routed top, from parasitics extracted in a session of their own.
+build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb FORCE
+	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
+	  flow/scripts/top_eco.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
+	  flow/scripts/stage_reports.tcl $(TOP_VIEWS)
+
+build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
+	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
+	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
+
+build/paca_vmu/6_final.stamp: build/paca_vmu/5_eco.odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_final.tcl \
-	  flow/scripts/stage_reports.tcl
+	  flow/scripts/top_load.tcl flow/scripts/stage_reports.tcl
 
 build/paca_vmu/6_final.odb: build/paca_vmu/6_final.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/6_final.log flow/scripts/top_final.tcl > /dev/null

@@ -1,12 +1,5 @@
-set checkpoint 5_route
-source flow/scripts/load.tcl
-foreach corner {slow fast} {
-  read_liberty -corner $corner build/vmu_slice/views/vmu_slice_$corner.lib
-}
-set ::clock_tree_built 1
-read_constraints $sdc_func
-
-set block [ord::get_db_block]
+set checkpoint 5_eco
+source flow/scripts/top_load.tcl
 
 # stale scan_out ties
 # The chain stitch moves each scan_out port onto its chain's last flop, but leaves the tie cell and buffer that
