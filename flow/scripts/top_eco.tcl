@@ -26,6 +26,33 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6
+
+# leftover hold endpoints
+# The repair leaves endpoints whose driver also feeds paths without setup slack to spare (RSZ-0064). Each gets a
+# buffer of its own in front of the pin.
+set report $reports/5_eco_hold_left.txt
+report_checks -path_delay min -format end -group_path_count 200 -slack_max 0 > $report
+set channel [open $report]
+set leftover 0
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+  if {[string first / $name] < 0} {
+    puts "eco: hold at port $name left to sign-off"
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {![llength $pin]} {
+    error "leftover hold endpoint $name not found"
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_pin_$leftover \
+    -net_name hold_pin_$leftover
+  incr leftover
+}
+close $channel
+puts "eco: $leftover leftover hold endpoints buffered"
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
