@@ -170,3 +170,12 @@ taps.
      - 0
      - not run
      - 76,739
+   * - `19 <19_top_cts_plan.rst>`_
+     - ``paca_vmu``
+     - place, clock tree and repair
+     - -7.8
+     - -7.8
+     - +8.4 (SS), +5.8 (FF)
+     - not routed
+     - not run
+     - 76,513
