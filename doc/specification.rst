@@ -621,6 +621,20 @@ is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than 
 the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
 global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
 
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the west pin at mid-height. The slices hang on a distribution of their own: a buffer beside
+the pin, a repeater halfway across the strip, and a trunk just west of the column that splits in halves and pairs
+at the midpoints of the slices' clock pins, with a buffer beside each slice's ``clk`` pin. Every slice passes the
+same buffers and the same length of wire. Each slice has its own tree below its pin, with the SRAM clock pins on
+the register tree.
+
+The top's registers and clock gates form a tree of their own below a root delay, which is sized so that their
+mean latency at SS matches that of the slices' port registers, the slice pin's latency plus the slice's own tree.
+The slices' own trees are longer at SS than the top's buffers in proportion, so at FF the top's registers are
+clocked somewhat ahead of the slices' (run record 19). Leaf nets span about 20 um at most.
+
 Derived sizes
 ~~~~~~~~~~~~~
 
