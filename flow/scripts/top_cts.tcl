@@ -58,8 +58,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # clock-pin slew
 # Sign-off allows 60 ps of slew at any clock pin at TT. The tree builder hangs some registers on upper branch
 # nets, the sparse gated groups of the issue lanes and the slice reset registers in the channels among them, and
-# those registers saw up to 180 ps at SS in trials on the placement of run 17. Every clock pin above 65 ps at SS
-# gets a leaf buffer, one for each 20 um square of such pins on one net, at their centre.
+# those registers saw up to 180 ps at SS in trials on the placement of run 17. Every clock pin above 55 ps at SS
+# gets a leaf buffer, one for each 20 um square of such pins on one net, at their centre. The routed slice read
+# about as much slew at TT in sign-off as at SS in its own final report (90.4 against 94.1 ps), so the limit is
+# taken at SS with a margin.
 proc repair_clock_pin_slew {limit} {
   global block dbu
   estimate_parasitics -placement
@@ -89,7 +91,7 @@ proc repair_clock_pin_slew {limit} {
   }
   return $added
 }
-set leaf_buffers [repair_clock_pin_slew 65]
+set leaf_buffers [repair_clock_pin_slew 55]
 
 # Places a clock buffer of a master, drives it from a net and returns the net that it drives.
 proc clock_buffer {name master x y input} {
