@@ -22,6 +22,11 @@ proc placement_state {} {
 # The margins are those of the clock tree stage.
 set before [placement_state]
 global_route -start_incremental
+
+# The clock pins' slew on extracted wires came out well above the placement estimate in the routed slice (run 08),
+# so the leaf buffers are repaired again here.
+source flow/scripts/clock_leaves.tcl
+puts "eco: [repair_clock_pin_slew 55 0] leaf buffers"
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
