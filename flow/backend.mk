@@ -62,12 +62,22 @@ build/paca_vmu/4_cts.stamp: build/paca_vmu/3_place.odb FORCE
 build/paca_vmu/4_cts.odb: build/paca_vmu/4_cts.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/4_cts.log flow/scripts/top_cts.tcl > /dev/null
 
-build/paca_vmu/5_route.stamp: build/paca_vmu/4_cts.odb FORCE
+build/paca_vmu/5_global.stamp: build/paca_vmu/4_cts.odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_route.tcl \
 	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
 
+build/paca_vmu/5_global.odb: build/paca_vmu/5_global.stamp
+	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_global.log flow/scripts/top_route.tcl > /dev/null
+
+# The detailed router ran out of the machine's 48 GB at eight threads on the top, so it runs with four.
+TOP_DETAIL := THREADS=4
+
+build/paca_vmu/5_route.stamp: build/paca_vmu/5_global.odb FORCE
+	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detail.tcl \
+	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+
 build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
-	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_route.tcl > /dev/null
+	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_detail.tcl > /dev/null
 
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb FORCE
