@@ -83,7 +83,8 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
 	  flow/scripts/top_eco.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
-	  flow/scripts/clock_leaves.tcl flow/scripts/stage_reports.tcl $(TOP_VIEWS)
+	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl flow/scripts/stage_reports.tcl \
+	  $(TOP_VIEWS)
 
 build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null

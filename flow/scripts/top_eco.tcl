@@ -24,40 +24,24 @@ set before [placement_state]
 global_route -start_incremental
 
 # The clock pins' slew on extracted wires came out well above the placement estimate in the routed slice (run 08),
-# so the leaf buffers are repaired again here.
+# so the leaf buffers are repaired again here. The incremental route leaves new clock nets unrouted, so the new
+# leaf nets stay signal nets.
 source flow/scripts/clock_leaves.tcl
 puts "eco: [repair_clock_pin_slew 55 0] leaf buffers"
-repair_design
+foreach net [$block getNets] {
+  if {[string match clock_leaf_* [$net getName]] && [$net getWire] eq "NULL"} {
+    $net setSigType SIGNAL
+  }
+}
+
+# A margin keeps the slews that later repairs add to under Liberty's limit.
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6
 
-# leftover hold endpoints
-# The repair leaves endpoints whose driver also feeds paths without setup slack to spare (RSZ-0064). Each gets a
-# buffer of its own in front of the pin.
-set report $reports/5_eco_hold_left.txt
-report_checks -path_delay min -format end -group_path_count 200 -slack_max 0 > $report
-set channel [open $report]
-set leftover 0
-foreach line [split [read $channel] \n] {
-  if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
-  if {[string first / $name] < 0} {
-    puts "eco: hold at port $name left to sign-off"
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {![llength $pin]} {
-    error "leftover hold endpoint $name not found"
-  }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_pin_$leftover \
-    -net_name hold_pin_$leftover
-  incr leftover
-}
-close $channel
-puts "eco: $leftover leftover hold endpoints buffered"
+source flow/scripts/hold_leftovers.tcl
+puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt] leftover hold endpoints buffered"
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
