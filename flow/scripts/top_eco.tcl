@@ -41,7 +41,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6
 
 source flow/scripts/hold_leftovers.tcl
-puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt] leftover hold endpoints buffered"
+puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt 6] leftover hold endpoints buffered"
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -35,6 +35,14 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Nets that insert_buffer named like their buffer are read back from SPEF the same way, so they are renamed too.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 # filler cells in every row, in every flavour that is read
 set fillers {}
 foreach flavour $read_flavours {
