@@ -57,7 +57,7 @@ TOP_VIEWS := build/vmu_slice/views/vmu_slice.lef build/vmu_slice/views/vmu_slice
 
 build/paca_vmu/4_cts.stamp: build/paca_vmu/3_place.odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_cts.tcl \
-	  flow/scripts/stage_reports.tcl $(TOP_VIEWS)
+	  flow/scripts/clock_leaves.tcl flow/scripts/stage_reports.tcl $(TOP_VIEWS)
 
 build/paca_vmu/4_cts.odb: build/paca_vmu/4_cts.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/4_cts.log flow/scripts/top_cts.tcl > /dev/null

@@ -59,38 +59,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # Sign-off allows 60 ps of slew at any clock pin at TT. The tree builder hangs some registers on upper branch
 # nets, the sparse gated groups of the issue lanes and the slice reset registers in the channels among them, and
 # those registers saw up to 180 ps at SS in trials on the placement of run 17. Every clock pin above 55 ps at SS
-# gets a leaf buffer, one for each 20 um square of such pins on one net, at their centre. The routed slice read
-# about as much slew at TT in sign-off as at SS in its own final report (90.4 against 94.1 ps), so the limit is
-# taken at SS with a margin.
-proc repair_clock_pin_slew {limit} {
-  global block dbu
-  estimate_parasitics -placement
-  set groups [dict create]
-  foreach pin [get_pins -hierarchical -filter "is_clock"] {
-    set name [get_full_name $pin]
-    if {[string match u_slice_* $name] || [get_property $pin slew_max] <= $limit} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    dict lappend groups [list $net [expr {$x / (20 * $dbu)}] [expr {$y / (20 * $dbu)}]] [list $pin $x $y]
-  }
-  # One pass: in a trial, a second pass in the same session chained two more buffers onto pins that the first
-  # had already mended.
-  set added 0
-  dict for {key members} $groups {
-    set pins [lmap member $members {lindex $member 0}]
-    set x [expr {([::tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]]) / double($dbu) / [llength $members]}]
-    set y [expr {([::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]) / double($dbu) / [llength $members]}]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_leaf_$added -net_name clock_leaf_$added
-    incr added
-  }
-  foreach net [$block getNets] {
-    if {[string match clock_leaf_* [$net getName]]} {
-      $net setSigType CLOCK
-    }
-  }
-  return $added
-}
+# gets a leaf buffer. The routed slice read about as much slew at TT in sign-off as at SS in its own final report
+# (90.4 against 94.1 ps), so the limit is taken at SS with a margin.
+source flow/scripts/clock_leaves.tcl
 set leaf_buffers [repair_clock_pin_slew 55]
 
 # Places a clock buffer of a master, drives it from a net and returns the net that it drives.
