@@ -179,3 +179,12 @@ taps.
      - not routed
      - not run
      - 76,513
+   * - `20 <20_top_route_ports.rst>`_
+     - ``paca_vmu``
+     - port buffers, clock tree, global route; detailed route running
+     - -7.7 (tree), -97.6 (global-route wires)
+     - -19,410.9 (global-route wires)
+     - +6.7 (SS), +1.8 (FF), global-route wires
+     - 0
+     - not run
+     - 75,644 (placed)
