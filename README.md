@@ -11,10 +11,11 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 The design is **not signed off**. The slice is routed to a GDS with no router or DRC marker and passes LVS, and
 its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, electrical), all listed in
-`signoff/pending`. The top is placed with its request bus on trunks of its own, and its global route overflows
-in one gcell after placement (run 17) and not at all after the clock tree (run 18). That first repaired tree
-misses setup by 55.4 ps and hold by 91.2 ps at SS, and the top has no detailed route, GDS or whole sign-off run
-yet.
+`signoff/pending`. The top is placed with its request bus on trunks of its own and a buffer at every port, and
+its clock tree follows the physical plan: after repair it misses setup by 7.7 ps and meets hold at both corners
+on estimated wires (run 20). Its global route has no overflow, but misses setup by 97.6 ps on global-route wires
+around the arbitration loop, and its first detailed route was still running when this was written. The top has
+no GDS or whole sign-off run yet.
 
 ## Targets and results
 
@@ -22,13 +23,13 @@ yet.
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +31.4 ps routed and extracted, sign-off | run 08 |
 | hold at SS and FF, slice | 8 ps uncertainty | +9.8 ps at SS, -0.5 ps at FF (2 endpoints, open) | run 08 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | +0.4 ps placed with an ideal clock; -33.6 ps on global-route wires | run 17 |
-| top global route | no overflow | none after the clock tree; detailed routing not yet run | run 18 |
-| setup and hold at SS, top, after the tree | 30 and 8 ps uncertainty | -55.4 ps setup, -91.2 ps hold, estimated wires (open) | run 18 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | +0.2 ps placed with an ideal clock; -97.6 ps on global-route wires after the tree (open) | run 20 |
+| top global route | no overflow | none; detailed routing running | run 20 |
+| setup and hold, top, after the tree | 30 and 8 ps uncertainty | -7.7 ps setup, +6.2 ps hold at SS and +6.0 ps at FF, estimated wires (open) | run 20 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
-| SLVT share | at most 32% of cells | top 8.0% at synthesis (3,718 of 46,209 cells), 2.8% placed with repeaters; slice 0% | run 14, `make targets-slvt` |
+| SLVT share | at most 32% of cells | top 8.8% at synthesis (of 46,724 cells), 2.8% placed with repeaters (run 14); slice 0% | run 20, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 08 |
 | static IR drop, top | 2.0% of the 3% per rail | not measured (top not routed) | |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
@@ -44,7 +45,8 @@ First synthesis counts (the planned size in the specification follows them):
 | `paca_vmu` top logic | 43,380 | 9,199 | 5,584 |
 
 The top's count rose to 46,209 cells (5,829 um2) when the replay queue's slot fields lost their clock gates
-(design review S4).
+(design review S4), and to 46,724 cells (5,893 um2) when the arbiters' pointers lost theirs and each ingress entry
+got a gate for each lane (S6 and S7).
 
 ## Status
 
@@ -59,10 +61,11 @@ and every layout and timing check of the top, which is not routed yet. The proje
 timing, scan shift through every chain, a four-state run after reset, and the target measurements below) are
 written and run on the routed slice and the placed top; they cannot pass until the top has a final netlist and
 parasitics, and each such miss is listed in `signoff/pending`. RTL freeze has not been declared, because the top's
-closure may still call for RTL changes (the last one, review item S4, came from the top's first clock tree).
+closure may still call for RTL changes (the last ones, review items S6 and S7, came from the top's clock tree).
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
-`make handoff` collects the hand-off views. Both stop at the top's route today. The handed-over constraints
+`make handoff` collects the hand-off views. Both stop at the top's detailed route today, which needs about
+36 GB at four threads. The handed-over constraints
 source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract leaves out
 its M6 obstruction, which the top replaces by routing blockages of its own.
 
@@ -92,7 +95,7 @@ netlist. Other targets:
 | `make signoff-vmu_slice` | the whole sign-off run of the slice |
 | `make paca_vmu-place` | top through placement, on the slice's views |
 | `make paca_vmu-groute` | the top's global route, with the overflow per layer |
-| `make paca_vmu-final` | top through clock tree, routing, fill, database, netlist and GDS with the slices merged in |
+| `make paca_vmu-final` | top through clock tree, global route, detailed route, ECO, fill, database, netlist and GDS with the slices merged in |
 | `make signoff` | every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs |
 | `make handoff` | GDS, netlists, SPEF, abstracts, timing models at three corners and constraints of both levels |
 | `make flat-timing` | flat timing of both levels' final netlists and parasitics, every mode and corner |
