@@ -69,7 +69,8 @@ build/paca_vmu/5_global.stamp: build/paca_vmu/4_cts.odb FORCE
 build/paca_vmu/5_global.odb: build/paca_vmu/5_global.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_global.log flow/scripts/top_route.tcl > /dev/null
 
-# The detailed router ran out of the machine's 48 GB at eight threads on the top, so it runs with four.
+# The detailed router ran out of the machine's 48 GB at eight threads on the top, so it runs with four, in the
+# ECO as well.
 TOP_DETAIL := THREADS=4
 
 build/paca_vmu/5_route.stamp: build/paca_vmu/5_global.odb FORCE
@@ -81,14 +82,14 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb FORCE
-	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
+	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
 	  flow/scripts/top_eco.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
 	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl flow/scripts/stage_reports.tcl \
 	  $(TOP_VIEWS)
 
 build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
-	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
-	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
+	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
+	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
 
 build/paca_vmu/6_final.stamp: build/paca_vmu/5_eco.odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_final.tcl \
