@@ -45,13 +45,43 @@ At eight threads the detailed router was stopped by the kernel's out-of-memory k
 42 GB, with a slice run of about 6 GB beside it on the machine's 48 GB. Detailed routing is therefore a stage of its own that starts from the saved global route
 (``5_global.odb``) with four threads.
 
-The detailed route at four threads started at 17:44 from the saved global route and held at about 36 GB. It was
-still running when this record was written, so there is no routed database, DRC count or extracted timing yet.
+The detailed route at four threads started at 17:44 from the saved global route and held at 36 to 39 GB. Its
+first iterations took 53 and 63 minutes, and the later ones a few minutes each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Router violations
+     - 22,426
+     - 3,613
+     - 2,813
+     - 1,090
+     - 1,040
+
+::
+
+    Viol/Layer          M2     M3     M4     M5     V5     M6     V6     M7
+    Metal Spacing        2      2      0      3      0    982      0      5
+    Short                0      0      0      0      0      6      0     30
+
+The 982 M6 spacing violations that stay are most likely at the windows that the stage cuts in its M6 blockage over
+each slice for the slice's M6 pins. The windows leave 0.032 um between a minimum-width wire on the pin's track and
+the blockage, which is the spacing to minimum-width metal. The router takes the blockage as wide metal, for which
+the technology's spacing table asks 0.072 um, and the interior blockage starts at the pins' inner ends. The route
+was still iterating when this record was written, so there is no routed database, DRC report or extracted timing
+yet.
 
 .. image:: 20_top_place_ports.png
 
 Not checked
 -----------
 
-Nothing after the global route. Setup on global-route wires misses by 97.6 ps, and whether the ECO stage on
-extracted wires can recover the arbitration loop is open.
+Nothing after the global route is checked. Setup on global-route wires misses by 97.6 ps, and whether the ECO
+stage on extracted wires can recover the arbitration loop is open. The cause of the M6 violations above is read
+from the counts and the technology rules, not from the router's report, which is written only when it ends.
