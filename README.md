@@ -14,8 +14,9 @@ its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, elec
 `signoff/pending`. The top is placed with its request bus on trunks of its own and a buffer at every port, and
 its clock tree follows the physical plan: after repair it misses setup by 7.7 ps and meets hold at both corners
 on estimated wires (run 20). Its global route has no overflow, but misses setup by 97.6 ps on global-route wires
-around the arbitration loop, and its first detailed route was still running when this was written. The top has
-no GDS or whole sign-off run yet.
+around the arbitration loop. Its first detailed route fell to 1,040 router violations in five iterations, 982 of
+them M6 spacing at the windows cut for the slices' M6 pins, and was still iterating when this was written. The
+top has no routed database, GDS or whole sign-off run yet.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ no GDS or whole sign-off run yet.
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +31.4 ps routed and extracted, sign-off | run 08 |
 | hold at SS and FF, slice | 8 ps uncertainty | +9.8 ps at SS, -0.5 ps at FF (2 endpoints, open) | run 08 |
 | setup at SS, top | 1.111 ns, 30 ps uncertainty | +0.2 ps placed with an ideal clock; -97.6 ps on global-route wires after the tree (open) | run 20 |
-| top global route | no overflow | none; detailed routing running | run 20 |
+| top global route | no overflow | none; detailed route at 1,040 violations after five iterations (open) | run 20 |
 | setup and hold, top, after the tree | 30 and 8 ps uncertainty | -7.7 ps setup, +6.2 ps hold at SS and +6.0 ps at FF, estimated wires (open) | run 20 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
