@@ -5,31 +5,42 @@ source flow/scripts/top_route_layers.tcl
 # M6 over the slices for the detailed router
 # The global router needs M6 open in each slice's 0.54 um margin to reach the side pins, but the slice routes
 # signals there on M6 too. Before detailed routing the margin blockage is replaced by one over the whole slice
-# that leaves a window on each M6 pin's track, as wide as the pin, so that only the pin itself can be reached.
+# that leaves a window on each M6 pin's track, so that only the pin itself can be reached. The router takes a
+# blockage as wide metal, which M6's spacing table keeps 0.072 um away, so the windows reach that far beyond the
+# pin on each side and past its inner end. With 0.032 um there, the first route kept 982 M6 spacing violations
+# (run 20).
 set m6 [[[ord::get_db] getTech] findLayer M6]
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
     odb::dbObstruction_destroy $obstruction
   }
 }
-set clearance [expr {round(0.048 * $dbu)}]
+set wide_spacing [expr {round(0.072 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "vmu_slice"} continue
   set box [$inst getBBox]
   lassign [$inst getLocation] x0 y0
   set windows {}
+  set west [$box xMin]
+  set east [$box xMax]
   foreach mterm [[$inst getMaster] getMTerms] {
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
         if {[$shape getTechLayer] ne $m6} continue
-        set centre [expr {$y0 + ([$shape yMin] + [$shape yMax]) / 2}]
-        lappend windows [list [expr {$centre - $clearance}] [expr {$centre + $clearance}] \
-          [expr {$x0 + [$shape xMin]}] [expr {$x0 + [$shape xMax]}]]
+        set left [expr {$x0 + [$shape xMin]}]
+        set right [expr {$x0 + [$shape xMax]}]
+        if {$left == [$box xMin]} {
+          set west [expr {max($west, $right + $wide_spacing)}]
+        } elseif {$right == [$box xMax]} {
+          set east [expr {min($east, $left - $wide_spacing)}]
+        } else {
+          continue
+        }
+        lappend windows [list [expr {$y0 + [$shape yMin] - $wide_spacing}] \
+          [expr {$y0 + [$shape yMax] + $wide_spacing}] $left $right]
       }
     }
   }
-  set west [expr {[$box xMin] + round(0.216 * $dbu)}]
-  set east [expr {[$box xMax] - round(0.216 * $dbu)}]
   odb::dbObstruction_create $block $m6 $west [$box yMin] $east [$box yMax]
   foreach {side left right} [list west [$box xMin] $west east $east [$box xMax]] {
     set low [$box yMin]
@@ -39,7 +50,7 @@ foreach inst [$block getInsts] {
       if {$bottom > $low} {
         odb::dbObstruction_create $block $m6 $left $low $right $bottom
       }
-      set low $top
+      set low [expr {max($low, $top)}]
     }
     if {$low < [$box yMax]} {
       odb::dbObstruction_create $block $m6 $left $low $right [$box yMax]
