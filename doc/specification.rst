@@ -603,7 +603,8 @@ column at 1.2 times as tall as wide.
 The top logic stands in a strip along the west edge, and the eight slices stand in one column east of it, slice 0
 at the north, with channels of at most 12 um between them. Lane pair ``2p, 2p+1`` enters the west edge beside
 slice ``p`` and leaves the east edge beside it. The arbitration cluster (slots, arbiters, reservations) sits in
-the strip at mid-height. North and south edges carry no pins.
+the strip at mid-height. North and south edges carry no pins, and every port that switches has a buffer
+beside it.
 
 The request bus (1,232 bits) and the read-data bus (2,048 bits) reach every slice. Over a slice the top has only
 M7, which runs north to south. The read data therefore runs as one straight M7 line per bit over the column, with
