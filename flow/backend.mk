@@ -5,7 +5,8 @@ BACKEND := THREADS=$(BACKEND_THREADS)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 build/%/4_cts.stamp: build/%/3_place.odb FORCE
-	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/cts.tcl flow/scripts/stage_reports.tcl
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/cts.tcl \
+	  flow/scripts/clock_leaves.tcl flow/scripts/stage_reports.tcl
 
 build/%/5_route.stamp: build/%/4_cts.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/route.tcl flow/scripts/stage_reports.tcl

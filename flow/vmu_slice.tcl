@@ -52,11 +52,13 @@ set cts_cluster_size 10
 set cts_cluster_diameter 20
 set cts_gate_cluster_size 2
 set cts_gate_cluster_diameter 20
+set clock_pin_slew 55
 set setup_margin 10
 
-# The 6 ps hold margin covers what a slice loses in flat timing at the top (4 to 6 ps). The SRAM's own 50 ps
-# hold comes from its Liberty view.
-set hold_margin 6
+# The hold margin covers what a slice loses in flat timing at the top (4 to 6 ps), and the 6 ps by which
+# sign-off read hold worse than the ECO's own extraction in run 08. The SRAM's own 50 ps hold comes from its
+# Liberty view.
+set hold_margin 12
 
 # routing
 set route_adjustment 0.25

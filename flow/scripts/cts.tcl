@@ -74,6 +74,11 @@ foreach sram $srams {
   puts "sram [$sram getName] clock from [$net getName], with register [$register getName]"
 }
 
+# Sign-off allows 60 ps of clock-pin slew at TT, and the routed slice of run 08 read about as much at TT in
+# sign-off as at SS in its own report (90.4 against 94.1 ps), so the limit is taken at SS with a margin.
+source flow/scripts/clock_leaves.tcl
+puts "cts: [repair_clock_pin_slew $clock_pin_slew] leaf buffers"
+
 # legal placement of the tree
 estimate_parasitics -placement
 detailed_placement

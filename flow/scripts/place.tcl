@@ -15,6 +15,13 @@ global_placement -timing_driven -density $place_density
 # scan chains
 source $stitch_script
 
+# port buffers
+# Every port that switches gets a buffer beside it, after the chain stitch. Case analysis would hide scan_en from
+# buffer_ports.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+
 # An endpoint left without a constraint fails the stage.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks

@@ -1,0 +1,33 @@
+# clock-pin slew
+# Every register or gate clock pin whose slew at SS is over the limit gets a leaf buffer, one for each 20 um square
+# of such pins on one net, at their centre. Macro clock pins keep their own buffers. One pass only: in a trial, a
+# second pass in the same session chained two more buffers onto pins that the first had already mended.
+proc repair_clock_pin_slew {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock"] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    dict lappend groups [list $net [expr {$x / (20 * $dbu)}] [expr {$y / (20 * $dbu)}]] [list $pin $x $y]
+  }
+  set added 0
+  dict for {key members} $groups {
+    set pins [lmap member $members {lindex $member 0}]
+    set x [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double($dbu) / [llength $members]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double($dbu) / [llength $members]}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_leaf_$added -net_name clock_leaf_$added
+    incr added
+  }
+  foreach net [$block getNets] {
+    if {[string match clock_leaf_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  return $added
+}
