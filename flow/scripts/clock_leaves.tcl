@@ -1,11 +1,14 @@
 # clock-pin slew
 # Every register or gate clock pin whose slew at SS is over the limit gets a leaf buffer, one for each 20 um square
-# of such pins on one net, at their centre. Macro clock pins keep their own buffers. One pass only: in a trial, a
-# second pass in the same session chained two more buffers onto pins that the first had already mended.
-proc repair_clock_pin_slew {limit} {
+# of such pins on one net, at their centre. Macro clock pins keep their own buffers. The slews come from placement
+# estimates unless extracted parasitics are already read. One pass only: in a trial, a second pass in the same
+# session chained two more buffers onto pins that the first had already mended.
+proc repair_clock_pin_slew {limit {estimate 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set groups [dict create]
   foreach pin [get_pins -hierarchical -filter "is_clock"] {
     if {[get_property $pin slew_max] <= $limit} continue

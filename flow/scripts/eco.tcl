@@ -21,6 +21,11 @@ proc placement_state {} {
 # Only cells that the repair adds, resizes or moves lose their wires, and the router then reroutes their nets.
 set before [placement_state]
 global_route -start_incremental
+
+# The clock pins' slew on extracted wires came out well above the placement estimate that the clock tree stage
+# repairs against (run 08), so the leaf buffers are repaired again here.
+source flow/scripts/clock_leaves.tcl
+puts "eco: [repair_clock_pin_slew $clock_pin_slew 0] leaf buffers"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
