@@ -9,18 +9,19 @@ set scan_master [$db findMaster $scan_cell]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# port buffers
+# Every port that switches gets a buffer, before global placement spreads them. Added after it, the 3,294
+# buffers stood in the first rows along the pin edges and global routing overflowed in 4,744 gcells. Case
+# analysis would hide scan_en from buffer_ports.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+
 # global placement
 global_placement -timing_driven -density $place_density
 
 # scan chains
 source $stitch_script
-
-# port buffers
-# Every port that switches gets a buffer beside it, after the chain stitch. Case analysis would hide scan_en from
-# buffer_ports.
-unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs -outputs
-set_case_analysis 0 [get_ports scan_en]
 
 # An endpoint left without a constraint fails the stage.
 sta::redirect_string_begin

@@ -29,11 +29,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # scan_out is tied low in the RTL, so its tie cell goes once no port is left on it
+  # scan_out is tied low in the RTL, so its tie cell goes once no port is left on it. A port buffer stays, and
+  # its input moves onto the chain.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
-  $port disconnect
-  $port connect $net
+  set driver [$tied getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    $port disconnect
+    $port connect $net
+  }
   set loads [$tied getITerms]
   if {[llength [$tied getBTerms]] == 0 && [llength $loads] == 1} {
     set tie [[lindex $loads 0] getInst]
