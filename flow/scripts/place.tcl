@@ -18,7 +18,9 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
 
 # global placement
-global_placement -timing_driven -density $place_density
+# Routability mode spreads the port buffers along the pin edges, where the south edge's read-data ports left 103
+# gcells over capacity with timing mode alone.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains
 source $stitch_script
