@@ -61,7 +61,9 @@ set setup_margin 10
 set hold_margin 12
 
 # routing
-set route_adjustment 0.25
+# With a buffer at every port, the south edge's read-data ports left 88 to 103 gcells over capacity at the stock
+# derate of a quarter, so the derate is lowered.
+set route_adjustment 0.15
 set route_setup_floor -30
 
 # finishing
