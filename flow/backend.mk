@@ -13,7 +13,7 @@ build/%/5_route.stamp: build/%/4_cts.odb FORCE
 
 build/%/5_eco.stamp: build/%/5_route.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl \
-	  flow/scripts/clock_leaves.tcl
+	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl
 
 build/%/6_final.stamp: build/%/5_eco.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/final.tcl flow/scripts/stage_reports.tcl

@@ -23,13 +23,23 @@ set before [placement_state]
 global_route -start_incremental
 
 # The clock pins' slew on extracted wires came out well above the placement estimate that the clock tree stage
-# repairs against (run 08), so the leaf buffers are repaired again here.
+# repairs against (run 08), so the leaf buffers are repaired again here. The incremental route left the new leaf
+# nets unrouted as clock nets, so they stay signal nets.
 source flow/scripts/clock_leaves.tcl
 puts "eco: [repair_clock_pin_slew $clock_pin_slew 0] leaf buffers"
-repair_design
+foreach net [$block getNets] {
+  if {[string match clock_leaf_* [$net getName]] && [$net getWire] eq "NULL"} {
+    $net setSigType SIGNAL
+  }
+}
+
+# A margin keeps the slews that later repairs add to under Liberty's limit, which one pin missed by 0.2 ps.
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
+source flow/scripts/hold_leftovers.tcl
+puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt] leftover hold endpoints buffered"
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
