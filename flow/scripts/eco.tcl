@@ -39,7 +39,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 source flow/scripts/hold_leftovers.tcl
-puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt] leftover hold endpoints buffered"
+puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt $hold_margin] leftover hold endpoints buffered"
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -40,6 +40,14 @@ foreach port [$block getBTerms] {
   }
 }
 
+# Nets that insert_buffer named like their buffer are read back from SPEF the same way, so they are renamed too.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 # filler cells in every row
 # The RVT clock gates leave RVT gaps in the rows, so the fillers are taken in every flavour that is read. Decap
 # cells are left out because cells added after routing can break spacing to the wires beside them.
