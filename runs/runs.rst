@@ -179,3 +179,12 @@ taps.
      - not routed
      - not run
      - 76,513
+   * - `21 <21_slice_port_buffers.rst>`_
+     - ``vmu_slice``
+     - port buffers, routed, sign-off timing only
+     - +9.0
+     - 0
+     - -1.9 (FF)
+     - 0
+     - not run
+     - 4,525 (placed)
