@@ -40,7 +40,7 @@ Sign-off timing
      - This run
    * - setup at SS (ps)
      - +31.4
-     - +9.0
+     - +9.8
    * - hold at FF (ps)
      - -0.5 (2 endpoints)
      - -1.9 (1 endpoint, ``rd_local[130]/QN`` to ``rd_local[131]/SI``)

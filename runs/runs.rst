@@ -182,7 +182,7 @@ taps.
    * - `21 <21_slice_port_buffers.rst>`_
      - ``vmu_slice``
      - port buffers, routed, sign-off timing only
-     - +9.0
+     - +9.8
      - 0
      - -1.9 (FF)
      - 0
