@@ -5,13 +5,15 @@ BACKEND := THREADS=$(BACKEND_THREADS)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 build/%/4_cts.stamp: build/%/3_place.odb FORCE
-	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/cts.tcl flow/scripts/stage_reports.tcl
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/cts.tcl \
+	  flow/scripts/clock_leaves.tcl flow/scripts/stage_reports.tcl
 
 build/%/5_route.stamp: build/%/4_cts.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/route.tcl flow/scripts/stage_reports.tcl
 
 build/%/5_eco.stamp: build/%/5_route.odb FORCE
-	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl
 
 build/%/6_final.stamp: build/%/5_eco.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/final.tcl flow/scripts/stage_reports.tcl

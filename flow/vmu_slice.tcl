@@ -52,14 +52,18 @@ set cts_cluster_size 10
 set cts_cluster_diameter 20
 set cts_gate_cluster_size 2
 set cts_gate_cluster_diameter 20
+set clock_pin_slew 55
 set setup_margin 10
 
-# The 6 ps hold margin covers what a slice loses in flat timing at the top (4 to 6 ps). The SRAM's own 50 ps
-# hold comes from its Liberty view.
-set hold_margin 6
+# The hold margin covers what a slice loses in flat timing at the top (4 to 6 ps), and the 6 ps by which
+# sign-off read hold worse than the ECO's own extraction in run 08. The SRAM's own 50 ps hold comes from its
+# Liberty view.
+set hold_margin 12
 
 # routing
-set route_adjustment 0.25
+# With a buffer at every port, the south edge's read-data ports left 88 to 103 gcells over capacity at the stock
+# derate of a quarter, so the derate is lowered.
+set route_adjustment 0.15
 set route_setup_floor -30
 
 # finishing

@@ -188,3 +188,12 @@ taps.
      - 0
      - not run
      - 75,644 (placed)
+   * - `21 <21_slice_port_buffers.rst>`_
+     - ``vmu_slice``
+     - port buffers, routed, sign-off timing only
+     - +9.8
+     - 0
+     - -1.9 (FF)
+     - 0
+     - not run
+     - 4,525 (placed)

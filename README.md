@@ -9,9 +9,11 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 ![vmu_slice after routing](runs/08_slice_signoff_eco.png)
 
-The design is **not signed off**. The slice is routed to a GDS with no router or DRC marker and passes LVS, and
-its whole sign-off run ends in SIGNOFF FAIL on three checks (slack, clocks, electrical), all listed in
-`signoff/pending`. The top is placed with its request bus on trunks of its own and a buffer at every port, and
+The design is **not signed off**. The slice of run 08 is routed to a GDS with no router or DRC marker and passes
+LVS, and its whole sign-off run ended in SIGNOFF FAIL on slack, clocks and electrical. Its rerun with a buffer at
+every port and leaf clock buffers (run 21) passes sign-off's clocks and electrical checks and misses hold at FF by
+1.9 ps on one path. It has had no whole sign-off run yet, and the top still reads the views of the slice of run 08.
+Every open item is listed in `signoff/pending`. The top is placed with its request bus on trunks of its own and a buffer at every port, and
 its clock tree follows the physical plan: after repair it misses setup by 7.7 ps and meets hold at both corners
 on estimated wires (run 20). Its global route has no overflow, but misses setup by 97.6 ps on global-route wires
 around the arbitration loop. Its first detailed route fell to 1,040 router violations in five iterations, 982 of
@@ -22,8 +24,8 @@ top has no routed database, GDS or whole sign-off run yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +31.4 ps routed and extracted, sign-off | run 08 |
-| hold at SS and FF, slice | 8 ps uncertainty | +9.8 ps at SS, -0.5 ps at FF (2 endpoints, open) | run 08 |
+| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.8 ps routed and extracted, sign-off | run 21 |
+| hold at SS and FF, slice | 8 ps uncertainty | +14.7 ps at SS, -1.9 ps at FF (1 endpoint, open) | run 21 |
 | setup at SS, top | 1.111 ns, 30 ps uncertainty | +0.2 ps placed with an ideal clock; -97.6 ps on global-route wires after the tree (open) | run 20 |
 | top global route | no overflow | none; detailed route at 1,040 violations after five iterations (open) | run 20 |
 | setup and hold, top, after the tree | 30 and 8 ps uncertainty | -7.7 ps setup, +6.2 ps hold at SS and +6.0 ps at FF, estimated wires (open) | run 20 |
@@ -35,7 +37,7 @@ top has no routed database, GDS or whole sign-off run yet.
 | static IR drop, top | 2.0% of the 3% per rail | not measured (top not routed) | |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
 | channels between slices | at most 12 um | 10.8 um | run 05 |
-| clock pin slew, slice | 60 ps at TT (sign-off) | 90.4 ps, 84 of 1,248 pins over (open) | run 08 |
+| clock pin slew, slice | 60 ps at TT (sign-off) | 43.3 ps, none over | run 21 |
 | bank count | 32 planned, most accepted | 32 | runs 01 and 04 |
 
 First synthesis counts (the planned size in the specification follows them):
@@ -57,8 +59,8 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
 slice with its GDS and a whole sign-off run.
 
-Open, each with its figure in `signoff/pending`: the slice's hold at FF, clock-pin slew and two electrical items,
-and every layout and timing check of the top, which is not routed yet. The project's own checks (flat
+Open, each with its figure in `signoff/pending`: the slice's hold at FF and the parasitics of four ECO nets, and
+every layout and timing check of the top, which is not routed in detail yet. The project's own checks (flat
 timing, scan shift through every chain, a four-state run after reset, and the target measurements below) are
 written and run on the routed slice and the placed top; they cannot pass until the top has a final netlist and
 parasitics, and each such miss is listed in `signoff/pending`. RTL freeze has not been declared, because the top's
