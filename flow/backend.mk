@@ -13,7 +13,7 @@ build/%/5_route.stamp: build/%/4_cts.odb FORCE
 
 build/%/5_eco.stamp: build/%/5_route.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl \
-	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl
+	  flow/scripts/eco_repair.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl
 
 build/%/6_final.stamp: build/%/5_eco.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/final.tcl flow/scripts/stage_reports.tcl
@@ -85,7 +85,7 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
-	  flow/scripts/top_eco.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
+	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
 	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl flow/scripts/stage_reports.tcl \
 	  $(TOP_VIEWS)
 

@@ -73,5 +73,12 @@ set place_density 0.60
 set scan_chains 16
 set stitch_script flow/scripts/top_stitch.tcl
 
+# clock tree and repair
+# Clock pins over 55 ps at SS get a leaf buffer (specification, Clocks). The 6 ps hold margin covers what flat
+# timing loses inside a slice.
+set clock_pin_slew 55
+set setup_margin 10
+set hold_margin 6
+
 # global route
 set column_adjustment_m7 0.0

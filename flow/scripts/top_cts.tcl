@@ -62,7 +62,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # gets a leaf buffer. The routed slice read about as much slew at TT in sign-off as at SS in its own final report
 # (90.4 against 94.1 ps), so the limit is taken at SS with a margin.
 source flow/scripts/clock_leaves.tcl
-set leaf_buffers [repair_clock_pin_slew 55]
+set leaf_buffers [repair_clock_pin_slew $clock_pin_slew]
 
 # Places a clock buffer of a master, drives it from a net and returns the net that it drives.
 proc clock_buffer {name master x y input} {
@@ -195,12 +195,12 @@ report_checks -path_delay min -scenes {slow fast} -group_path_count 20 -format f
 write_db $build/4_cts_tree.odb
 
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Hold is repaired with scan_en released, so the scan paths that mode shift times get their buffers too. The
 # 6 ps margin covers what flat timing loses inside a slice.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 # endpoints as on all of them.
 repair_design
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
