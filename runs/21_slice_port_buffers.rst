@@ -58,17 +58,22 @@ The ECO found 4 clock pins over 55 ps on extracted wires and gave them leaf buff
 without parasitics. ``insert_buffer`` named each net like its buffer, and SPEF then reads the net back as the
 instance's pins. The hold miss appeared after the ECO's reroute: the ECO's own timing left no endpoint below zero.
 
-Fix for the next run
---------------------
+Second ECO
+----------
 
-The final stage renames every net that has an instance's name, and the ECO gives a pin buffer to every hold
-endpoint left below the margin rather than below zero (commit 2589296). That run was stopped in its ECO to keep
-memory for the top's detailed route, so neither fix has been checked.
+The final stage now renames every net that has an instance's name, and the ECO gives a pin buffer to every hold
+endpoint left below the margin rather than below zero. The ECO and final stages were run again at commit 9f19fad
+on the same route, with sign-off's timing checks after them. Parasitics, clocks, electrical, corners, sdc,
+constrained and exceptions all pass, and setup is +9.3 ps at SS. Hold at FF still misses by 2.2 ps on the same
+scan path, and the ECO buffered no endpoint, because its own timing read that path above its 12 ps margin. The
+path's capture register ``rd_local[131]`` is one of the two pins that the ECO gave a leaf buffer on extracted
+wires, and its launch register ``rd_local[130]``, on the same gated net, is not, so the capture clock arrives
+20 ps late. The leaf repair should take every pin of a leaf net or none.
 
 .. image:: 21_slice_port_buffers.png
 
 Not checked
 -----------
 
-No whole sign-off run: drc, lvs, ir, power and the function checks were not run on this slice. The top still reads
-the views of the slice of run 08.
+No whole sign-off run: drc, lvs, ir, power and the function checks were not run on this slice, and no views were
+written from it. The top still reads the views of the slice of run 08.

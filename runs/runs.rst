@@ -191,9 +191,9 @@ taps.
    * - `21 <21_slice_port_buffers.rst>`_
      - ``vmu_slice``
      - port buffers, routed, sign-off timing only
-     - +9.8
+     - +9.3
      - 0
-     - -1.9 (FF)
+     - -2.2 (FF)
      - 0
      - not run
      - 4,525 (placed)

@@ -11,8 +11,8 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 The design is **not signed off**. The slice of run 08 is routed to a GDS with no router or DRC marker and passes
 LVS, and its whole sign-off run ended in SIGNOFF FAIL on slack, clocks and electrical. Its rerun with a buffer at
-every port and leaf clock buffers (run 21) passes sign-off's clocks and electrical checks and misses hold at FF by
-1.9 ps on one path. It has had no whole sign-off run yet, and the top still reads the views of the slice of run 08.
+every port and leaf clock buffers (run 21) passes sign-off's timing checks but for hold at FF, which it misses by
+2.2 ps on one path. It has had no whole sign-off run yet, and the top still reads the views of the slice of run 08.
 Every open item is listed in `signoff/pending`. The top is placed with its request bus on trunks of its own and a buffer at every port, and
 its clock tree follows the physical plan: after repair it misses setup by 7.7 ps and meets hold at both corners
 on estimated wires (run 20). Its global route has no overflow, but misses setup by 97.6 ps on global-route wires
@@ -24,8 +24,8 @@ top has no routed database, GDS or whole sign-off run yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.8 ps routed and extracted, sign-off | run 21 |
-| hold at SS and FF, slice | 8 ps uncertainty | +14.7 ps at SS, -1.9 ps at FF (1 endpoint, open) | run 21 |
+| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.3 ps routed and extracted, sign-off | run 21 |
+| hold at SS and FF, slice | 8 ps uncertainty | +14.2 ps at SS, -2.2 ps at FF (1 endpoint, open) | run 21 |
 | setup at SS, top | 1.111 ns, 30 ps uncertainty | +0.2 ps placed with an ideal clock; -97.6 ps on global-route wires after the tree (open) | run 20 |
 | top global route | no overflow | none; detailed route at 1,040 violations after five iterations (open) | run 20 |
 | setup and hold, top, after the tree | 30 and 8 ps uncertainty | -7.7 ps setup, +6.2 ps hold at SS and +6.0 ps at FF, estimated wires (open) | run 20 |
@@ -59,8 +59,8 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
 slice with its GDS and a whole sign-off run.
 
-Open, each with its figure in `signoff/pending`: the slice's hold at FF and the parasitics of four ECO nets, and
-every layout and timing check of the top, which is not routed in detail yet. The project's own checks (flat
+Open, each with its figure in `signoff/pending`: the slice's hold at FF, and every layout and timing check of the
+top, which is not routed in detail yet. The project's own checks (flat
 timing, scan shift through every chain, a four-state run after reset, and the target measurements below) are
 written and run on the routed slice and the placed top; they cannot pass until the top has a final netlist and
 parasitics, and each such miss is listed in `signoff/pending`. RTL freeze has not been declared, because the top's
