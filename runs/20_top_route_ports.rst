@@ -74,8 +74,8 @@ The 982 M6 spacing violations that stay are most likely at the windows that the 
 each slice for the slice's M6 pins. The windows leave 0.032 um between a minimum-width wire on the pin's track and
 the blockage, which is the spacing to minimum-width metal. The router takes the blockage as wide metal, for which
 the technology's spacing table asks 0.072 um, and the interior blockage starts at the pins' inner ends. The route
-was still iterating when this record was written, so there is no routed database, DRC report or extracted timing
-yet.
+stayed at about 1,025 violations over the next iterations and was stopped after about three hours to free memory
+for a slice run, so there is no routed database, DRC report or extracted timing.
 
 .. image:: 20_top_place_ports.png
 

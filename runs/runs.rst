@@ -181,7 +181,7 @@ taps.
      - 76,513
    * - `20 <20_top_route_ports.rst>`_
      - ``paca_vmu``
-     - port buffers, clock tree, global route; detailed route at 1,040 violations after five iterations
+     - port buffers, clock tree, global route; detailed route stopped at about 1,025 violations
      - -7.7 (tree), -97.6 (global-route wires)
      - -19,410.9 (global-route wires)
      - +6.7 (SS), +1.8 (FF), global-route wires

@@ -17,7 +17,7 @@ Every open item is listed in `signoff/pending`. The top is placed with its reque
 its clock tree follows the physical plan: after repair it misses setup by 7.7 ps and meets hold at both corners
 on estimated wires (run 20). Its global route has no overflow, but misses setup by 97.6 ps on global-route wires
 around the arbitration loop. Its first detailed route fell to 1,040 router violations in five iterations, 982 of
-them M6 spacing at the windows cut for the slices' M6 pins, and was still iterating when this was written. The
+them M6 spacing at the windows cut for the slices' M6 pins, stayed there, and was stopped. The
 top has no routed database, GDS or whole sign-off run yet.
 
 ## Targets and results
