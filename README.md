@@ -13,11 +13,11 @@ The design is **not signed off**. The slice of run 08 is routed to a GDS with no
 LVS, and its whole sign-off run ended in SIGNOFF FAIL on slack, clocks and electrical. Its rerun with a buffer at
 every port and leaf clock buffers (run 21) passes sign-off's timing checks but for hold at FF, which it misses by
 2.2 ps on one path. It has had no whole sign-off run yet, and the top still reads the views of the slice of run 08.
-Every open item is listed in `signoff/pending`. The top is placed with its request bus on trunks of its own and a buffer at every port, and
-its clock tree follows the physical plan: after repair it misses setup by 7.7 ps and meets hold at both corners
-on estimated wires (run 20). Its global route has no overflow, but misses setup by 97.6 ps on global-route wires
-around the arbitration loop. Its first detailed route fell to 1,040 router violations in five iterations, 982 of
-them M6 spacing at the windows cut for the slices' M6 pins, stayed there, and was stopped. The
+Every open item is listed in `signoff/pending`. The top is placed with its request bus on trunks of its own and a
+buffer at every port, and its clock tree follows the physical plan: after repair it misses setup by 7.7 ps and meets
+hold at both corners on estimated wires (run 20). Its global route has no overflow, but misses setup by 97.6 ps on
+global-route wires around the arbitration loop. Its first detailed route fell to 1,040 router violations in five
+iterations, 982 of them M6 spacing at the windows cut for the slices' M6 pins, stayed there, and was stopped. The
 top has no routed database, GDS or whole sign-off run yet.
 
 ## Targets and results
