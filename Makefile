@@ -59,7 +59,7 @@ build/paca_vmu/1_synth.odb: build/vmu_slice/views/vmu_slice.lef
 vmu_slice-views: $(SLICE_VIEWS) ;
 
 # The top places with its own stage script, which also reads the slice models, and takes a first global route.
-build/paca_vmu/3_place.stamp: build/paca_vmu/2_floorplan.odb FORCE
+build/paca_vmu/3_place.stamp: build/paca_vmu/2_floorplan.odb $(SLICE_VIEWS) FORCE
 	@tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_place.tcl flow/scripts/top_report.tcl \
 	  flow/scripts/top_request_taps.tcl \
 	  $(SLICE_VIEWS)

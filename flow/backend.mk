@@ -57,7 +57,7 @@ TOP_BACKEND := THREADS=8
 TOP_VIEWS := build/vmu_slice/views/vmu_slice.lef build/vmu_slice/views/vmu_slice_slow.lib \
   build/vmu_slice/views/vmu_slice_fast.lib
 
-build/paca_vmu/4_cts.stamp: build/paca_vmu/3_place.odb FORCE
+build/paca_vmu/4_cts.stamp: build/paca_vmu/3_place.odb $(TOP_VIEWS) FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_cts.tcl \
 	  flow/scripts/clock_leaves.tcl flow/scripts/stage_reports.tcl $(TOP_VIEWS)
 
@@ -83,7 +83,7 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_detail.tcl > /dev/null
 
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
-build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb FORCE
+build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
 	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
 	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl flow/scripts/stage_reports.tcl \
