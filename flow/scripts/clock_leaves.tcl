@@ -1,6 +1,8 @@
 # clock-pin slew
-# Every register or gate clock pin whose slew at SS is over the limit gets a leaf buffer, one for each 20 um square
-# of such pins on one net, at their centre. Macro clock pins keep their own buffers. The slews come from placement
+# Every register or gate clock pin on a leaf net that has a pin over the limit at SS gets a leaf buffer, one for
+# each 20 um square of the net's clock pins, at their centre. A leaf net is buffered whole or not at all: in slice
+# run 21 the ECO buffered one register of a gated net and not its neighbour in the scan chain, which clocked the
+# capture 20 ps late and missed hold at FF. Macro clock pins keep their own buffers. The slews come from placement
 # estimates unless extracted parasitics are already read. One pass only: in a trial, a second pass in the same
 # session chained two more buffers onto pins that the first had already mended.
 proc repair_clock_pin_slew {limit {estimate 1}} {
@@ -9,12 +11,21 @@ proc repair_clock_pin_slew {limit {estimate 1}} {
   if {$estimate} {
     estimate_parasitics -placement
   }
-  set groups [dict create]
+  set sinks {}
+  set over [dict create]
   foreach pin [get_pins -hierarchical -filter "is_clock"] {
-    if {[get_property $pin slew_max] <= $limit} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} continue
     set net [get_full_name [get_nets -of_objects $pin]]
+    lappend sinks [list $pin $inst $net]
+    if {[get_property $pin slew_max] > $limit} {
+      dict set over $net 1
+    }
+  }
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign $sink pin inst net
+    if {![dict exists $over $net]} continue
     lassign [$inst getLocation] x y
     dict lappend groups [list $net [expr {$x / (20 * $dbu)}] [expr {$y / (20 * $dbu)}]] [list $pin $x $y]
   }
