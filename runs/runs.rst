@@ -197,3 +197,12 @@ taps.
      - 0
      - not run
      - 4,525 (placed)
+   * - `22 <22_slice_whole_leaf_nets.rst>`_
+     - ``vmu_slice``
+     - whole leaf nets in the ECO, whole sign-off: SIGNOFF PASS
+     - +9.6
+     - 0
+     - +8.5 (FF)
+     - 0
+     - pass (36 of 85 windows)
+     - 4,525 (placed)
