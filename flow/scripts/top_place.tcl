@@ -70,8 +70,10 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # The arbitration loop has weak drivers on its widest fanouts, so setup is repaired once on legal positions.
+# Global-route wires took the loop from +0.2 ps on these estimates to -97.6 ps (run 20), on nets of 20 and 81
+# loads that the estimate gives 53 and 86 ps less wire, so setup is repaired here against an 80 ps margin.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 80
 detailed_placement
 check_placement -verbose
 global_connect
