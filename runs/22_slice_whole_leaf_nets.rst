@@ -58,5 +58,9 @@ Not checked
 -----------
 
 Antennas are not judged, since the kit has no antenna rules. The design-rule deck ran on 36 of the die's 85
-windows, as sign-off draws them. The project's own slice checks (scan shift, four-state run) were run on this
-slice separately, as listed in the run table.
+windows, as sign-off draws them.
+
+The project's own checks on this slice's final netlist: ``make scan-vmu_slice`` shifts both chains (768 edges,
+SCAN PASS) and ``make xcheck-vmu_slice`` leaves no output or SRAM control unknown after reset (XCHECK PASS). Their
+bad inputs (a chain that skips a flop, a flop that captures in shift, registers never reset) each failed as
+expected. Flat timing and the target measurements need the top's final netlist and were not run here.
