@@ -93,12 +93,18 @@ build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
 
-build/paca_vmu/6_final.stamp: build/paca_vmu/5_eco.odb FORCE
+# The final stage starts from the ECO. With TOP_FINAL_FROM=5_route it starts from the detailed route and leaves
+# the ECO out, for a first pass through GDS and sign-off when the ECO's time is not there; the stamp then hashes
+# the detailed route instead.
+TOP_FINAL_FROM ?= 5_eco
+
+build/paca_vmu/6_final.stamp: build/paca_vmu/$(TOP_FINAL_FROM).odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_final.tcl \
 	  flow/scripts/top_load.tcl flow/scripts/stage_reports.tcl
 
 build/paca_vmu/6_final.odb: build/paca_vmu/6_final.stamp
-	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/6_final.log flow/scripts/top_final.tcl > /dev/null
+	$(TOP_BACKEND) LEVEL=paca_vmu FINAL_FROM=$(TOP_FINAL_FROM) $(OPENROAD) -log build/paca_vmu/logs/6_final.log \
+	  flow/scripts/top_final.tcl > /dev/null
 
 build/paca_vmu/6_final.gds: build/paca_vmu/6_final.odb build/vmu_slice/6_final.gds flow/scripts/gds.py \
   flow/scripts/route_image.py

@@ -1,4 +1,8 @@
+# The ECO's database, or the detailed route's where the make variable TOP_FINAL_FROM names it.
 set checkpoint 5_eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set checkpoint $::env(FINAL_FROM)
+}
 source flow/scripts/top_load.tcl
 
 # stale scan_out ties
