@@ -206,3 +206,13 @@ taps.
      - 0
      - pass (36 of 85 windows)
      - 4,525 (placed)
+   * - `23 <23_top_route_memory.rst>`_
+     - ``paca_vmu``
+     - setup margin at placement, tree, global route; detailed route killed by the out-of-memory killer at 49 GB
+       in its fourth iteration, at 1,754 violations after the third
+     - +81.5 (placed), -57.4 (tree), -67.2 (global-route wires)
+     - -1,490.5 (global-route wires)
+     - +7.1 (SS), +5.0 (FF), global-route wires
+     - 0
+     - not run
+     - 75,596 (placed)
