@@ -12,6 +12,11 @@ The ports, the configuration register and the outcome of every access that can m
 resource are given in the interface description (Paca-VMU interface). This document gives the organization, the
 cycle rules that the reference model and the RTL both follow, the physical plan and its budgets.
 
+The RTL is frozen at commit 661626f, the last change to the RTL: every bench run passes, the benches catch every
+mutant that sign-off draws, line and branch coverage are complete at both levels, no design review row is open, and
+the top's remaining timing misses (run record 23) lie on wires, repeaters and clock gates between the top and the
+slices. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
 Levels and units
 ----------------
 

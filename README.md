@@ -7,37 +7,35 @@ one lane per bank per cycle, and losing lanes retry from a two-vector replay que
 900 MHz at the slow corner (SS, 0.63 V, 100 C) as a top level, `paca_vmu`, and eight copies of one hardened bank
 slice, `vmu_slice`, each holding four SRAMs.
 
-![vmu_slice after routing](runs/08_slice_signoff_eco.png)
+![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
-The design is **not signed off**. The slice of run 08 is routed to a GDS with no router or DRC marker and passes
-LVS, and its whole sign-off run ended in SIGNOFF FAIL on slack, clocks and electrical. Its rerun with a buffer at
-every port and leaf clock buffers (run 21) passes sign-off's timing checks but for hold at FF, which it misses by
-2.2 ps on one path. It has had no whole sign-off run yet, and the top still reads the views of the slice of run 08.
-Every open item is listed in `signoff/pending`. The top is placed with its request bus on trunks of its own and a
-buffer at every port, and its clock tree follows the physical plan: after repair it misses setup by 7.7 ps and meets
-hold at both corners on estimated wires (run 20). Its global route has no overflow, but misses setup by 97.6 ps on
-global-route wires around the arbitration loop. Its first detailed route fell to 1,040 router violations in five
-iterations, 982 of them M6 spacing at the windows cut for the slices' M6 pins, stayed there, and was stopped. The
-top has no routed database, GDS or whole sign-off run yet.
+The design is **not signed off**. The slice (run 22) is routed to a GDS and passes its whole sign-off run in both
+modes: SIGNOFF PASS. The top is built on that slice's views. With an 80 ps setup margin at placement, the
+arbitration loop no longer leads, and its global route has no overflow, but setup misses by 67.2 ps on global-route
+wires on top-to-slice paths (slice 7's `ret_bank` and lane 15's request data). Its detailed route fell from 21,369
+to 1,754 router violations in three iterations, with M6 spacing down from 982 violations in run 20 to 11, and was
+then killed by the out-of-memory killer at 49 GB in its fourth iteration (run 23). The top has no routed database,
+GDS or whole sign-off run yet. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.3 ps routed and extracted, sign-off | run 21 |
-| hold at SS and FF, slice | 8 ps uncertainty | +14.2 ps at SS, -2.2 ps at FF (1 endpoint, open) | run 21 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | +0.2 ps placed with an ideal clock; -97.6 ps on global-route wires after the tree (open) | run 20 |
-| top global route | no overflow | none; detailed route at 1,040 violations after five iterations (open) | run 20 |
-| setup and hold, top, after the tree | 30 and 8 ps uncertainty | -7.7 ps setup, +6.2 ps hold at SS and +6.0 ps at FF, estimated wires (open) | run 20 |
+| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
+| hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | +81.5 ps placed with an ideal clock; -67.2 ps on global-route wires after the tree (open) | run 23 |
+| top global route | no overflow | none; detailed route at 1,754 violations after three iterations, then killed at 49 GB (open) | run 23 |
+| setup and hold, top, after the tree | 30 and 8 ps uncertainty | -57.4 ps setup, +6.0 ps hold at SS and +5.9 ps at FF, estimated wires (open) | run 23 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
 | SLVT share | at most 32% of cells | top 8.8% at synthesis (of 46,724 cells), 2.8% placed with repeaters (run 14); slice 0% | run 20, `make targets-slvt` |
-| static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 08 |
+| static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
 | static IR drop, top | 2.0% of the 3% per rail | not measured (top not routed) | |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
 | channels between slices | at most 12 um | 10.8 um | run 05 |
-| clock pin slew, slice | 60 ps at TT (sign-off) | 43.3 ps, none over | run 21 |
+| clock pin slew, slice | 60 ps at TT (sign-off) | 43.9 ps, none over | run 22 |
+| port register skew, slice | 55.6 ps (sign-off) | 45.0 ps at SS | run 22 |
 | bank count | 32 planned, most accepted | 32 | runs 01 and 04 |
 
 First synthesis counts (the planned size in the specification follows them):
@@ -59,18 +57,21 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
 slice with its GDS and a whole sign-off run.
 
-Open, each with its figure in `signoff/pending`: the slice's hold at FF, and every layout and timing check of the
-top, which is not routed in detail yet. The project's own checks (flat
-timing, scan shift through every chain, a four-state run after reset, and the target measurements below) are
-written and run on the routed slice and the placed top; they cannot pass until the top has a final netlist and
-parasitics, and each such miss is listed in `signoff/pending`. RTL freeze has not been declared, because the top's
-closure may still call for RTL changes (the last ones, review items S6 and S7, came from the top's clock tree).
+Open, each with its figure in `signoff/pending`: every layout and timing check of the top, which is not routed in
+detail yet. The project's own checks (flat timing, scan shift through every chain, a four-state run after reset,
+and the target measurements below) are written; they pass on the routed slice (run 22) and on the placed top,
+and cannot run on the top until it has a final netlist and parasitics.
+
+RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
+design review row calls for an RTL change, and the top's remaining misses (run 23) lie on top-to-slice wires and
+their repeaters and clock gates, which the layout repairs. Any later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
-`make handoff` collects the hand-off views. Both stop at the top's detailed route today, which needs about
-36 GB at four threads. The handed-over constraints
-source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract leaves out
-its M6 obstruction, which the top replaces by routing blockages of its own.
+`make handoff` collects the hand-off views. Both stop at the top's detailed route today: at four threads it held 37
+to 39 GB for three iterations and reached 49 GB in the fourth, over the machine's 48 GB (run 23). The handed-over
+constraints source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract
+leaves out its M6 obstruction, which the top replaces by routing blockages of its own.
 
 ## Tools
 
