@@ -100,6 +100,24 @@ of size running on the machine. The run 20 route had stayed at 36 to 39 GB throu
 comes from this route's later iterations, not from the design's base size (97,664 instances, of which 16,008 are
 taps, and 85,490 nets). There is no routed database.
 
+Setup repair on the saved global route
+--------------------------------------
+
+After the route was killed, an OpenROAD session at 8 threads loaded ``5_global.odb`` with the stage's own loader
+and layer settings, rerouted it incrementally, estimated parasitics from the global route (14 s, -67.2 ps as
+above) and ran ``repair_timing -setup -setup_margin 10``. It took 290 s, where in run 20 it had not printed its
+first report line after 20 minutes, and left 10 endpoints below zero, all of them slice 7's ``ret_bank``:
+
+::
+
+    [INFO RSZ-0040] Inserted 20 buffers.
+    [INFO RSZ-0051] Resized 216 instances: 97 up, 0 up match, 0 down, 119 VT
+    worst slack max -59.4
+    tns max -199.5
+    worst slack min 5.0
+
+The database of this session was not saved. The global-route stage repairs setup since this run.
+
 .. image:: 23_top_place.png
 
 Not checked

@@ -33,10 +33,59 @@ foreach tap $request_taps {
   $tap setPlacementStatus FIRM
 }
 
+# last return stage beside its slice
+# Left to the placer, all four return stages of a slice stood beside the arbitration cluster, up to 250 um from
+# the slice, and the last stage's wire to the ret_bank pins missed setup by 67 ps on global-route wires (run 23).
+# The register behind each ret_ pin of a slice, with the inverters or buffers between them, therefore stands
+# fixed through global placement at the east edge of the trunk band, level with the centre of that slice's ret_
+# pins, so that the earlier stages spread along the way, where a whole cycle covers the wire.
+set return_cells {}
+foreach slice $slices {
+  set inst [lindex $slice 1]
+  set ys {}
+  set cells {}
+  foreach pin [$inst getITerms] {
+    if {![string match ret_* [[$pin getMTerm] getName]]} continue
+    lassign [$pin getAvgXY] found x y
+    lappend ys $y
+    set net [$pin getNet]
+    set cell NULL
+    for {set depth 0} {$depth < 3} {incr depth} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL"} {
+        error "return stage: [$inst getName]/[[$pin getMTerm] getName] has no driver"
+      }
+      set cell [$driver getInst]
+      lappend cells $cell
+      if {[[$cell getMaster] isSequential]} break
+      set net NULL
+      foreach term [$cell getITerms] {
+        if {[$term isInputSignal]} {
+          set net [$term getNet]
+        }
+      }
+    }
+    if {![[$cell getMaster] isSequential]} {
+      error "return stage: no register within three cells of [$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+  if {[llength $ys] != 16} {
+    error "return stage: [llength $ys] ret_ pins on [$inst getName], expected 16"
+  }
+  set y [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set x [expr {round(($slice_x - $request_band - 4.0) * $dbu)}]
+  foreach cell [lsort -unique $cells] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    lappend return_cells $cell
+  }
+}
+puts "return stage: [llength $return_cells] cells beside their slices"
+
 # global placement
 global_placement -timing_driven -density $place_density
-foreach tap $request_taps {
-  $tap setPlacementStatus PLACED
+foreach cell [concat $request_taps $return_cells] {
+  $cell setPlacementStatus PLACED
 }
 odb::dbBlockage_destroy $band
 

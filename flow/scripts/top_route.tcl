@@ -7,11 +7,12 @@ source flow/scripts/top_route_layers.tcl
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# electrical and hold repair on global-route wires
-# Setup is left to the ECO stage on extracted wires. On global-route wires each repair move reroutes its nets,
-# and setup repair ran for over 20 minutes without reaching its first report line, on the worst 5% of the
-# endpoints as on all of them.
+# electrical, setup and hold repair on global-route wires
+# Setup repair here ran for over 20 minutes without reaching its first report line when the arbitration loop
+# missed by 97.6 ps on 1,328 endpoints (run 20). On the saved global route of run 23, with 455 endpoints inside
+# the margin, it took 290 s and brought TNS from -1,490.5 to -199.5 ps.
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
