@@ -216,3 +216,12 @@ taps.
      - 0
      - not run
      - 75,596 (placed)
+   * - `24 <24_top_return_stage.rst>`_
+     - ``paca_vmu``
+     - last return stage beside each slice, tree; the tree's hold repair stopped at the reset synchronizer
+     - +77.8 (placed), +12.3 (tree)
+     - 0 (tree)
+     - -24.9 (SS), -23.7 (FF), tree, estimated wires
+     - 0
+     - not run
+     - 75,591 (placed)

@@ -15,7 +15,9 @@ arbitration loop no longer leads, and its global route has no overflow, but setu
 wires on top-to-slice paths (slice 7's `ret_bank` and lane 15's request data). Its detailed route fell from 21,369
 to 1,754 router violations in three iterations, with M6 spacing down from 982 violations in run 20 to 11, and was
 then killed by the out-of-memory killer at 49 GB in its fourth iteration (run 23). The top has no routed database,
-GDS or whole sign-off run yet. Every open item is listed in `signoff/pending`.
+GDS or whole sign-off run yet. With the last return stage placed beside each slice (run 24), setup after the tree
+is met (+12.3 ps), but the tree stage's hold repair stopped at the reset synchronizer's scan pins and left hold at
+-24.9 ps. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,7 +27,7 @@ GDS or whole sign-off run yet. Every open item is listed in `signoff/pending`.
 | hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
 | setup at SS, top | 1.111 ns, 30 ps uncertainty | +81.5 ps placed with an ideal clock; -67.2 ps on global-route wires after the tree (open) | run 23 |
 | top global route | no overflow | none; detailed route at 1,754 violations after three iterations, then killed at 49 GB (open) | run 23 |
-| setup and hold, top, after the tree | 30 and 8 ps uncertainty | -57.4 ps setup, +6.0 ps hold at SS and +5.9 ps at FF, estimated wires (open) | run 23 |
+| setup and hold, top, after the tree | 30 and 8 ps uncertainty | +12.3 ps setup, -24.9 ps hold at SS and -23.7 ps at FF, estimated wires (open) | run 24 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
