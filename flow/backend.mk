@@ -59,14 +59,14 @@ TOP_VIEWS := build/vmu_slice/views/vmu_slice.lef build/vmu_slice/views/vmu_slice
 
 build/paca_vmu/4_cts.stamp: build/paca_vmu/3_place.odb $(TOP_VIEWS) FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_cts.tcl \
-	  flow/scripts/clock_leaves.tcl flow/scripts/stage_reports.tcl $(TOP_VIEWS)
+	  flow/scripts/top_hold.tcl flow/scripts/clock_leaves.tcl flow/scripts/stage_reports.tcl $(TOP_VIEWS)
 
 build/paca_vmu/4_cts.odb: build/paca_vmu/4_cts.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/4_cts.log flow/scripts/top_cts.tcl > /dev/null
 
 build/paca_vmu/5_global.stamp: build/paca_vmu/4_cts.odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_route.tcl \
-	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+	  flow/scripts/top_hold.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
 
 build/paca_vmu/5_global.odb: build/paca_vmu/5_global.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_global.log flow/scripts/top_route.tcl > /dev/null
@@ -77,10 +77,15 @@ TOP_DETAIL := THREADS=4
 
 build/paca_vmu/5_route.stamp: build/paca_vmu/5_global.odb FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detail.tcl \
-	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+	  flow/scripts/top_detail_more.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
+	  flow/scripts/stage_reports.tcl
 
+# The detailed route runs in two sessions: three iterations, then the rest on the saved route.
 build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
-	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_detail.tcl > /dev/null
+	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route_first.log flow/scripts/top_detail.tcl \
+	  > /dev/null
+	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_detail_more.tcl \
+	  > /dev/null
 
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE

@@ -197,11 +197,10 @@ write_db $build/4_cts_tree.odb
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# Hold is repaired with scan_en released, so the scan paths that mode shift times get their buffers too. The
-# 6 ps margin covers what flat timing loses inside a slice.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+# Hold is repaired in both modes, so the scan paths that mode shift times get their buffers too. The 6 ps
+# margin covers what flat timing loses inside a slice.
+source flow/scripts/top_hold.tcl
+repair_hold_modes $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -58,10 +58,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# detailed route
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
-check_antennas -report_file $reports/5_route_antennas.txt
-estimate_parasitics -global_routing
-report_clock_tree 5_route
-
-write_db $build/5_route.odb
+# detailed route, first three iterations
+# The router held 36.7 to 38.5 GB at four threads through its first three iterations on the top, and the
+# out-of-memory killer stopped it at 49 GB in the fourth (run record 23). It therefore ends after the third
+# iteration here and writes its database; a second session reads that route and continues it (top_detail_more.tcl).
+detailed_route -droute_end_iter 3 -output_drc $reports/5_route_first_drc.rpt -verbose 1
+write_db $build/5_route_first.odb

@@ -13,9 +13,8 @@ estimate_parasitics -global_routing
 # the margin, it took 290 s and brought TNS from -1,490.5 to -199.5 ps.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+source flow/scripts/top_hold.tcl
+repair_hold_modes $hold_margin
 
 global_route -start_incremental
 detailed_placement
