@@ -87,20 +87,29 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_detail_more.tcl \
 	  > /dev/null
 
+# The read-data nets that the router left shorted beside the M7 power columns are routed again with wider guides.
+build/paca_vmu/5_detour.stamp: build/paca_vmu/5_route.odb FORCE
+	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detour.tcl \
+	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+
+build/paca_vmu/5_detour.odb: build/paca_vmu/5_detour.stamp
+	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_detour.log flow/scripts/top_detour.tcl > /dev/null
+
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
-build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
-	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
+build/paca_vmu/5_eco.stamp: build/paca_vmu/5_detour.odb $(TOP_VIEWS) FORCE
+	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_extract.tcl \
 	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
 	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl flow/scripts/stage_reports.tcl \
 	  $(TOP_VIEWS)
 
 build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
-	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
+	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/top_extract.tcl \
+	  > /dev/null
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
 
-# The final stage starts from the ECO. With TOP_FINAL_FROM=5_route it starts from the detailed route and leaves
-# the ECO out, for a first pass through GDS and sign-off when the ECO's time is not there; the stamp then hashes
-# the detailed route instead.
+# The final stage starts from the ECO. With TOP_FINAL_FROM=5_route or 5_detour it starts from the detailed route
+# or the detour and leaves the ECO out, for a pass through GDS and sign-off when the ECO's time is not there; the
+# stamp then hashes that database instead.
 TOP_FINAL_FROM ?= 5_eco
 
 build/paca_vmu/6_final.stamp: build/paca_vmu/$(TOP_FINAL_FROM).odb FORCE

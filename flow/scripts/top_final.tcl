@@ -1,4 +1,4 @@
-# The ECO's database, or the detailed route's where the make variable TOP_FINAL_FROM names it.
+# The ECO's database, or the detailed route's or the detour's where the make variable TOP_FINAL_FROM names it.
 set checkpoint 5_eco
 if {[info exists ::env(FINAL_FROM)]} {
   set checkpoint $::env(FINAL_FROM)
