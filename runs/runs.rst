@@ -225,3 +225,13 @@ taps.
      - 0
      - not run
      - 75,591 (placed)
+   * - `25 <25_top_routed.rst>`_
+     - ``paca_vmu``
+     - hold repaired per mode; detailed route in two sessions, the first at 78 router violations after four
+       iterations (26 M7 shorts beside the M7 power columns)
+     - +11.4 (tree), -11.8 (global-route wires)
+     - -14.7 (global-route wires)
+     - +5.9 (SS), +3.6 (FF), global-route wires
+     - 0
+     - not run
+     - 76,619 (tree)

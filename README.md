@@ -10,14 +10,13 @@ slice, `vmu_slice`, each holding four SRAMs.
 ![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
 The design is **not signed off**. The slice (run 22) is routed to a GDS and passes its whole sign-off run in both
-modes: SIGNOFF PASS. The top is built on that slice's views. With an 80 ps setup margin at placement, the
-arbitration loop no longer leads, and its global route has no overflow, but setup misses by 67.2 ps on global-route
-wires on top-to-slice paths (slice 7's `ret_bank` and lane 15's request data). Its detailed route fell from 21,369
-to 1,754 router violations in three iterations, with M6 spacing down from 982 violations in run 20 to 11, and was
-then killed by the out-of-memory killer at 49 GB in its fourth iteration (run 23). The top has no routed database,
-GDS or whole sign-off run yet. With the last return stage placed beside each slice (run 24), setup after the tree
-is met (+12.3 ps), but the tree stage's hold repair stopped at the reset synchronizer's scan pins and left hold at
--24.9 ps. Every open item is listed in `signoff/pending`.
+modes: SIGNOFF PASS. The top is built on that slice's views. In run 25 its tree meets setup (+11.4 ps) and hold in
+both modes, now that hold is repaired under each mode's own constraints, and its global route has no overflow,
+with setup at -11.8 ps on global-route wires (two clock-gate enables fed from `req_valid`). Its detailed route
+ran in two sessions: the first ended its fourth iteration at 78 router violations, 26 of them M7 shorts beside
+three of the M7 power columns, where the slices' `rd_bus` pins lie under the straps. A detour stage that routes
+those nets again with wider guides is written (`make build/paca_vmu/5_detour.odb`). Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -25,9 +24,9 @@ is met (+12.3 ps), but the tree stage's hold repair stopped at the reset synchro
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
 | hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | +81.5 ps placed with an ideal clock; -67.2 ps on global-route wires after the tree (open) | run 23 |
-| top global route | no overflow | none; detailed route at 1,754 violations after three iterations, then killed at 49 GB (open) | run 23 |
-| setup and hold, top, after the tree | 30 and 8 ps uncertainty | +12.3 ps setup, -24.9 ps hold at SS and -23.7 ps at FF, estimated wires (open) | run 24 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | +77.8 ps placed with an ideal clock, +11.4 ps after the tree; -11.8 ps on global-route wires (open) | runs 24 and 25 |
+| top global route | no overflow | none; detailed route at 78 router violations after four iterations, 26 of them M7 shorts (open) | run 25 |
+| hold, top | 8 ps uncertainty | +5.9 ps at SS and +3.6 ps at FF in mode func on global-route wires; mode shift had no endpoint under its 6 ps margin at the repair (open until routed) | run 25 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
@@ -70,8 +69,9 @@ their repeaters and clock gates, which the layout repairs. Any later RTL change 
 review or a failing test, named in its commit.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
-`make handoff` collects the hand-off views. Both stop at the top's detailed route today: at four threads it held 37
-to 39 GB for three iterations and reached 49 GB in the fourth, over the machine's 48 GB (run 23). The handed-over
+`make handoff` collects the hand-off views. The top's detailed router holds 37 to 39 GB at four threads (runs 23
+and 25); in run 23 it was killed at 49 GB in its fourth iteration, which in run 25 stayed at 37 GB. A machine with
+48 GB should have swap for that stage; run 25 ran with a 24 GB swap file, which was not used. The handed-over
 constraints source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract
 leaves out its M6 obstruction, which the top replaces by routing blockages of its own.
 
