@@ -75,40 +75,38 @@ build/paca_vmu/5_global.odb: build/paca_vmu/5_global.stamp
 # ECO as well.
 TOP_DETAIL := THREADS=4
 
-build/paca_vmu/5_route.stamp: build/paca_vmu/5_global.odb FORCE
+# The detailed route runs in two sessions, each a stage of its own. The first runs four iterations
+# (-droute_end_iter 3 counts iterations 0 to 3); run 25's final database was made from it. The second gives the
+# read-data nets left shorted beside the M7 power columns room to detour and runs the router on.
+build/paca_vmu/5_route_first.stamp: build/paca_vmu/5_global.odb FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detail.tcl \
-	  flow/scripts/top_detail_more.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
-	  flow/scripts/stage_reports.tcl
+	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
 
-# The detailed route runs in two sessions: three iterations, then the rest on the saved route.
-build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
+build/paca_vmu/5_route_first.odb: build/paca_vmu/5_route_first.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route_first.log flow/scripts/top_detail.tcl \
 	  > /dev/null
+
+build/paca_vmu/5_route.stamp: build/paca_vmu/5_route_first.odb FORCE
+	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detail_more.tcl \
+	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+
+build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_detail_more.tcl \
 	  > /dev/null
 
-# The read-data nets that the router left shorted beside the M7 power columns are routed again with wider guides.
-build/paca_vmu/5_detour.stamp: build/paca_vmu/5_route.odb FORCE
-	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detour.tcl \
-	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
-
-build/paca_vmu/5_detour.odb: build/paca_vmu/5_detour.stamp
-	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_detour.log flow/scripts/top_detour.tcl > /dev/null
-
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
-build/paca_vmu/5_eco.stamp: build/paca_vmu/5_detour.odb $(TOP_VIEWS) FORCE
-	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_extract.tcl \
+build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
+	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
 	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
 	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl flow/scripts/stage_reports.tcl \
 	  $(TOP_VIEWS)
 
 build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
-	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/top_extract.tcl \
-	  > /dev/null
+	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
 
-# The final stage starts from the ECO. With TOP_FINAL_FROM=5_route or 5_detour it starts from the detailed route
-# or the detour and leaves the ECO out, for a pass through GDS and sign-off when the ECO's time is not there; the
+# The final stage starts from the ECO. With TOP_FINAL_FROM=5_route_first or 5_route it starts from the first or
+# second routing session and leaves the ECO out, for a pass through GDS and sign-off when the ECO's time is not there; the
 # stamp then hashes that database instead.
 TOP_FINAL_FROM ?= 5_eco
 

@@ -33,7 +33,8 @@ for flavour in ("L", "R", "SL"):
     layout.read(platform + "/gds/asap7sc7p5t_28_%s_220121a.gds" % flavour)
 
 # Hardened blocks come from their own GDS. Each block cell is filled with that file's top cell, and the cells
-# that it places are taken by name from the kit's layouts read above.
+# that it places are taken by name from the kit's layouts read above. A cell that the top has not got, such as
+# a via array of the block's own grid, is copied from the block's file: taken by name alone, it was left empty.
 for path in block_gds.split():
     source = pya.Layout()
     source.read(path)
@@ -48,6 +49,7 @@ for path in block_gds.split():
         child = layout.cell(instance.cell.name)
         if child is None:
             child = layout.create_cell(instance.cell.name)
+            child.copy_tree(instance.cell)
         array = instance.cell_inst.dup()
         array.cell_index = child.cell_index()
         target.insert(array)
