@@ -71,7 +71,8 @@ foreach file $liberty($corner) {
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design paca_vmu
-set slices [lsort [lmap cell [get_cells u_slice_*] {get_full_name $cell}]]
+# The slices are the instances of vmu_slice; the top's clock buffer beside each slice shares its name's start.
+set slices [lsort [lmap cell [get_cells -filter "ref_name == vmu_slice" u_slice_*] {get_full_name $cell}]]
 puts "flat $mode $corner: [llength $slices] slices ([join $slices {, }]), [llength [get_cells -hierarchical *]] instances"
 
 set modelled [dict create]
