@@ -227,11 +227,11 @@ taps.
      - 75,591 (placed)
    * - `25 <25_top_routed.rst>`_
      - ``paca_vmu``
-     - hold repaired per mode; detailed route in two sessions, the first at 78 router violations after four
-       iterations (26 M7 shorts beside the M7 power columns)
-     - +11.4 (tree), -11.8 (global-route wires)
-     - -14.7 (global-route wires)
-     - +5.9 (SS), +3.6 (FF), global-route wires
+     - hold repaired per mode; first detailed-route session (four iterations, 78 router violations); final and
+       GDS from it without an ECO; whole sign-off run, both modes
+     - -32.2
+     - -4,492
+     - -23.0 (SS), -16.5 (FF)
      - 0
-     - not run
-     - 76,619 (tree)
+     - 360 (410 of 2,050 windows); LVS 24 shorted groups
+     - 76,761

@@ -10,13 +10,14 @@ slice, `vmu_slice`, each holding four SRAMs.
 ![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
 The design is **not signed off**. The slice (run 22) is routed to a GDS and passes its whole sign-off run in both
-modes: SIGNOFF PASS. The top is built on that slice's views. In run 25 its tree meets setup (+11.4 ps) and hold in
-both modes, now that hold is repaired under each mode's own constraints, and its global route has no overflow,
-with setup at -11.8 ps on global-route wires (two clock-gate enables fed from `req_valid`). Its detailed route
-ran in two sessions: the first ended its fourth iteration at 78 router violations, 26 of them M7 shorts beside
-three of the M7 power columns, where the slices' `rd_bus` pins lie under the straps. A detour stage that routes
-those nets again with wider guides is written (`make build/paca_vmu/5_detour.odb`). Every open item is listed in
-`signoff/pending`.
+modes: SIGNOFF PASS. The top (run 25) is built on that slice's views and now has a final database, a GDS and a
+whole sign-off run in both modes, with every miss in `signoff/pending`. Its tree meets setup (+11.4 ps) and hold in
+both modes, now that hold is repaired under each mode's own constraints, and its global route has no overflow.
+Its detailed route is unfinished: the first session ended its fourth iteration at 78 router violations, 26 of them
+M7 shorts beside three M7 power columns where the slices' `rd_bus` pins lie under the straps, and the final
+database was made from it without an ECO. Sign-off finds 24 shorted net groups (LVS), 360 DRC markers in the
+windows drawn, setup at -32.2 ps and hold at -23.0 ps at SS on extracted wires, and slew over the limit at 88
+pins. The second routing session, which gives the shorted nets room to detour, and the ECO have not run.
 
 ## Targets and results
 
@@ -24,15 +25,15 @@ those nets again with wider guides is written (`make build/paca_vmu/5_detour.odb
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
 | hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | +77.8 ps placed with an ideal clock, +11.4 ps after the tree; -11.8 ps on global-route wires (open) | runs 24 and 25 |
-| top global route | no overflow | none; detailed route at 78 router violations after four iterations, 26 of them M7 shorts (open) | run 25 |
-| hold, top | 8 ps uncertainty | +5.9 ps at SS and +3.6 ps at FF in mode func on global-route wires; mode shift had no endpoint under its 6 ps margin at the repair (open until routed) | run 25 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -32.2 ps routed and extracted, sign-off, no ECO (open); +11.4 ps after the tree | run 25 |
+| top route | no overflow, clean DRC and LVS | no global-route overflow; 78 router violations after four iterations, 24 shorted net groups in LVS, 360 DRC markers (open) | run 25 |
+| hold, top | 8 ps uncertainty | -23.0 ps at SS, -16.5 ps at FF, sign-off, no ECO (open) | run 25 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
 | SLVT share | at most 32% of cells | top 8.8% at synthesis (of 46,724 cells), 2.8% placed with repeaters (run 14); slice 0% | run 20, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
-| static IR drop, top | 2.0% of the 3% per rail | not measured (top not routed) | |
+| static IR drop, top | 2.0% of the 3% per rail | not read: run 25's report was lost with its build folder before the figure was copied (open) | run 25 |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
 | channels between slices | at most 12 um | 10.8 um | run 05 |
 | clock pin slew, slice | 60 ps at TT (sign-off) | 43.9 ps, none over | run 22 |
@@ -58,14 +59,16 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
 slice with its GDS and a whole sign-off run.
 
-Open, each with its figure in `signoff/pending`: every layout and timing check of the top, which is not routed in
-detail yet. The project's own checks (flat timing, scan shift through every chain, a four-state run after reset,
-and the target measurements below) are written; they pass on the routed slice (run 22) and on the placed top,
-and cannot run on the top until it has a final netlist and parasitics.
+Open, each with its figure in `signoff/pending`: the top's route (router shorts, DRC), its timing and slews,
+which the ECO has not repaired, and the sign-off items that follow from them. The project's own checks (flat
+timing, scan shift through every chain, a four-state run after reset, and the target measurements below) ran on
+the top's final netlist and parasitics in run 25: scan shift and the four-state run pass, the target
+measurements pass, and flat timing fails on the same misses as sign-off (-51.0 ps setup on the read-data
+crossing, -21.6 ps hold from `req_data`).
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
-design review row calls for an RTL change, and the top's remaining misses (run 23) lie on top-to-slice wires and
-their repeaters and clock gates, which the layout repairs. Any later RTL change needs a reason from a report, a
+design review row calls for an RTL change, and the top's remaining misses (run 25) lie in its route and in
+timing that the ECO repairs. Any later RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
@@ -80,6 +83,13 @@ leaves out its M6 obstruction, which the top replaces by routing blockages of it
 The project needs these installed tools: `signoff` (the sign-off command; only its SIGNOFF PASS counts as signed
 off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, and OpenROAD-flow-scripts'
 ASAP7 platform files under `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
+
+Where `signoff` cannot serve the design, the item stays open in `signoff/pending` with a reason that starts with
+`tool:`, and a check of the project's own stands in. One such item is open: `[[inserted]]` names only top-level
+ports as rewired by scan insertion, while the top's chains, stitched at layout, run through each slice's
+`scan_in[0]` and `scan_in[1]`. The equivalence and RTL checks compare those 16 macro inputs as function and find
+them changed (all 26,608 other macro inputs match, run 25). The scan shift simulation through all 16 chains
+(`make scan-paca_vmu`) stands in for them.
 
 ## Use
 
