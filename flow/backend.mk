@@ -71,13 +71,15 @@ build/paca_vmu/5_global.stamp: build/paca_vmu/4_cts.odb FORCE
 build/paca_vmu/5_global.odb: build/paca_vmu/5_global.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_global.log flow/scripts/top_route.tcl > /dev/null
 
-# The detailed router ran out of the machine's 48 GB at eight threads on the top, so it runs with four, in the
-# ECO as well.
-TOP_DETAIL := THREADS=4
+# The detailed router ran out of the machine's 48 GB at eight threads on the top, and held 37 to 39 GB at four
+# (run records 23 and 25). It runs with six, in the ECO as well, and needs a swap file beside the 48 GB as a
+# guard against the out-of-memory killer.
+TOP_DETAIL := THREADS=6
 
-# The detailed route runs in two sessions, each a stage of its own. The first runs four iterations
-# (-droute_end_iter 3 counts iterations 0 to 3); run 25's final database was made from it. The second gives the
-# read-data nets left shorted beside the M7 power columns room to detour and runs the router on.
+# The detailed route runs in two sessions, each a stage of its own. The first routes on to the end, at most 21
+# iterations; run 25's final database was made from a first session of four. The second gives read-data nets
+# still shorted on M7 room to detour and runs the router again, and copies the first session's route when there
+# are none.
 build/paca_vmu/5_route_first.stamp: build/paca_vmu/5_global.odb FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detail.tcl \
 	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl

@@ -82,3 +82,15 @@ set hold_margin 6
 
 # global route
 set column_adjustment_m7 0.0
+
+# Repair on global-route wires keeps margins for what the detailed route and extraction take away. On run 25's
+# route, setup fell from the 10 ps margin to -32.2 ps at SS on the replay queue's one-hot registers, hold on the
+# req_data paths into the ingress registers fell from +5.9 to -23.7 ps at SS (-22.2 ps at FF), and slews reached
+# 388.7 ps against the 320 ps limit, and flat timing found a hold path inside the top at -6.4 ps at FF, from the
+# issue stage's row registers into the ingress registers' scan inputs (run record 25). The route stage therefore
+# repairs setup to 45 ps, slews to a quarter under the limit, and hold to 15 ps, with the input ports' minimum
+# delay taken 20 ps earlier than the specification's, so that their paths keep 35 ps, in both modes.
+set route_setup_margin 45
+set route_slew_margin 25
+set route_hold_margin 15
+set route_input_hold_margin 20

@@ -9,12 +9,19 @@ source flow/scripts/top_route_layers.tcl
 # blockage as wide metal, which M6's spacing table keeps 0.072 um away, so the windows reach that far beyond the
 # pin on each side and past its inner end. With 0.032 um there, the first route kept 982 M6 spacing violations
 # (run 20).
+# The M7 column blockages are for the global router only (top_grid.tcl) and go as well.
 set m6 [[[ord::get_db] getTech] findLayer M6]
+set removed_m7 0
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+  set layer [[[$obstruction getBBox] getTechLayer] getName]
+  if {$layer eq "M6"} {
     odb::dbObstruction_destroy $obstruction
+  } elseif {$layer eq "M7"} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed_m7
   }
 }
+puts "detail: $removed_m7 M7 column blockages removed"
 set wide_spacing [expr {round(0.072 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "vmu_slice"} continue
@@ -58,9 +65,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# detailed route, first three iterations
+# detailed route
 # The router held 36.7 to 38.5 GB at four threads through its first three iterations on the top, and the
-# out-of-memory killer stopped it at 49 GB in the fourth (run record 23). It therefore ends after the third
-# iteration here and writes its database; a second session reads that route and continues it (top_detail_more.tcl).
-detailed_route -droute_end_iter 3 -output_drc $reports/5_route_first_drc.rpt -verbose 1
+# out-of-memory killer stopped it at 49 GB in the fourth (run record 23); run 25's fourth iteration held 37.4 GB
+# and the session peaked at 39.1 GB, with a swap file on the machine as a guard. A second session on run 25's
+# route began with track assignment over every wire and had not ended its first iteration after 80 minutes (run
+# record 25), so this session routes on to the end, at most 21 iterations (-droute_end_iter counts from 0). The
+# second session (top_detail_more.tcl) only gives nets still shorted on M7 room to detour.
+detailed_route -droute_end_iter 20 -output_drc $reports/5_route_first_drc.rpt -verbose 1
 write_db $build/5_route_first.odb

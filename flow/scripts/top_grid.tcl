@@ -92,3 +92,44 @@ foreach net_name {VDD VSS} {
     incr slice_vias $count
   }
 }
+
+# M7 columns for the global router
+# A signal wire on M7 keeps 0.072 um from a strap wider than 0.033 um (the kit's spacing table), so its centre
+# stands at least 0.088 um from the strap's edge, and the 0.224 um between a column's two straps holds one track
+# at most. The global router counted more tracks beside and between the straps than that, and on run 25's route
+# pairs of read-data nets shared a track at a column's edge along a whole slice, 26 M7 shorts that four
+# iterations did not clear (run record 25). Each column is therefore covered, for the global router only, by an
+# M7 blockage that spans both straps and reaches 0.088 um past their outer edges. The detailed router takes a
+# blockage as wide metal and would keep its own spacing from the blockage as well, so the detailed-route stage
+# removes these blockages first (top_detail.tcl).
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set reach [expr {round(0.088 * $dbu)}]
+set join [expr {round(0.3 * $dbu)}]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set columns {}
+foreach strap [lsort -integer -index 0 $straps] {
+  lassign $strap x0 y0 x1 y1
+  if {[llength $columns] && $x0 - [lindex $columns end 2] <= $join} {
+    lassign [lindex $columns end] c0 b0 c1 b1
+    lset columns end [list $c0 [expr {min($b0, $y0)}] [expr {max($c1, $x1)}] [expr {max($b1, $y1)}]]
+  } else {
+    lappend columns $strap
+  }
+}
+foreach column $columns {
+  lassign $column x0 y0 x1 y1
+  odb::dbObstruction_create $block $m7 [expr {$x0 - $reach}] $y0 [expr {$x1 + $reach}] $y1
+}
+puts "grid: [llength $straps] M7 straps in [llength $columns] columns blocked for the global router"
+if {![llength $columns]} {
+  error "grid: no M7 straps found"
+}

@@ -31,11 +31,23 @@ proc repair_hold_until_met {mode margin} {
   }
 }
 
-proc repair_hold_modes {margin} {
+# With an input margin, the input ports' minimum delay is moved that much earlier for the repair, against the
+# register whose clock arrival the constraints take as the reference. Reading a mode's constraints sets every
+# input delay again.
+proc tighten_input_hold {margin} {
+  if {$margin == 0} return
+  set inputs [get_ports -filter "direction == input" {req_* scan_en scan_in*}]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $inputs
+  puts "hold repair: minimum input delay [expr {-$margin}] ps at [llength $inputs] input ports"
+}
+
+proc repair_hold_modes {margin {input_margin 0}} {
   global sdc_func sdc_shift
+  tighten_input_hold $input_margin
   repair_hold_until_met func $margin
   unset_case_analysis [get_ports scan_en]
   read_constraints $sdc_shift
+  tighten_input_hold $input_margin
   repair_hold_until_met shift $margin
   read_constraints $sdc_func
 }

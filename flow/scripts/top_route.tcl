@@ -11,10 +11,10 @@ estimate_parasitics -global_routing
 # Setup repair here ran for over 20 minutes without reaching its first report line when the arbitration loop
 # missed by 97.6 ps on 1,328 endpoints (run 20). On the saved global route of run 23, with 455 endpoints inside
 # the margin, it took 290 s and brought TNS from -1,490.5 to -199.5 ps.
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin
 source flow/scripts/top_hold.tcl
-repair_hold_modes $hold_margin
+repair_hold_modes $route_hold_margin $route_input_hold_margin
 
 global_route -start_incremental
 detailed_placement
