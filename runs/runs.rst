@@ -235,3 +235,13 @@ taps.
      - 0
      - 360 (410 of 2,050 windows); LVS 24 shorted groups
      - 76,761
+   * - `26 <26_top_column_blockages.rst>`_
+     - both
+     - slice rebuilt, whole sign-off run (SIGNOFF PASS, as run 22); top with M7 column blockages for the global
+       router and margins for extraction: tree and global route, repair on global-route wires in progress
+     - +9.6 (slice, sign-off); +11.4 (top, after the tree)
+     - 0
+     - +8.5 (slice, FF, sign-off)
+     - 0
+     - slice pass (36 of 85 windows); top not routed in detail yet
+     - slice 4,525 (placed); top 76,619 (after the tree)

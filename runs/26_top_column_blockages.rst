@@ -1,0 +1,73 @@
+Rebuild on a new machine; top with M7 column blockages and margins for extraction
+==================================================================================
+
+The machine was replaced before this run and its build folder was lost, so both levels were rebuilt from
+committed files: ``make vmu_slice-views`` at commit 7b5635b (the slice's flow is unchanged since run 22), 8
+threads for placement and 6 for the back end, then ``make build/paca_vmu/6_final.gds TOP_FINAL_FROM=5_route``
+at commits 940e9dc and 50c804c. Three changes to the top, from run 25's reports:
+
+- Each M7 power column is covered for the global router by an M7 blockage that spans both straps and reaches
+  0.088 um past their outer edges, where a signal wire's centre must keep 0.072 um of spacing and half its width
+  from a strap wider than 0.033 um (``top_grid.tcl``). The detailed-route stage removes these blockages first.
+  In run 25 the global router counted tracks there that the detailed router could not use, and 26 M7 shorts
+  between read-data nets stood at the columns' edges through four iterations.
+- The global-route stage repairs with margins for what run 25 lost between global-route and extracted wires
+  (setup 20 to 42 ps, hold 29.6 ps on the input paths, slew up to 388.7 ps against 320): slews 25% under the
+  limit, setup to 25 ps, hold to 15 ps, and the input ports' hold against a minimum input delay 20 ps earlier
+  than the specification's, in both modes (``top_hold.tcl``).
+- The first detailed-route session routes on to the end, at most 21 iterations, at six threads, since a second
+  session on run 25's route started over with track assignment on every wire.
+
+Slice
+-----
+
+The rebuilt slice repeats run 22: the ECO prints the same lines (``eco: 6 leaf buffers``, ``eco: 0 leftover
+hold endpoints buffered``, ``eco: 492 nets rerouted``) and the final report the same slack (setup +5.3 ps at SS,
+hold +8.5 ps at FF). ``signoff run signoff/vmu_slice.toml --out build/signoff/vmu_slice --record``, whole, both
+modes:
+
+::
+
+    figures: ... cell_area_um2=1875.2 wire_length_um=1.7878e+05 power_mw=24.791 period_ns=1.111
+             setup_slack_ns=0.009637 hold_slack_ns=0.008511 timed_endpoints=7658 ...
+    SIGNOFF PASS vmu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures equal run 22's in ``runs/signoff.csv``, which the run rewrote unchanged.
+
+Top floorplan, placement and tree
+---------------------------------
+
+::
+
+    grid: 56 M7 straps in 21 columns blocked for the global router
+
+Placement and the tree repeat runs 24 and 25 (worst setup +77.8 ps and hold +3.9 ps after placement, 75,591
+um2; after the tree setup +11.4 ps, and hold repaired from -88.2 to +6.0 ps in mode func with 8,874 buffers and
+from -81.1 to +6.0 ps in mode shift with 6), since the column blockages are not read before global routing.
+
+Global route
+------------
+
+No overflow on any layer; M7 is used to 26.88% (1,315,432 of 4,894,484 tracks, against 5,194,218 before
+blockages and derates) and all layers to 19.74%.
+
+::
+
+    Total         23758970       4690059           19.74%             0 /  0 /  0
+
+The first attempt repaired setup to a 45 ps margin. Over 40 minutes after the global route had ended it was
+still in setup repair (the process's stack, read twice 15 minutes apart; its log is written only at the end),
+and it was stopped; the stage now repairs to 25 ps. The level's configuration still names 45 ps, since editing
+it would make every stage of the top run again, and the stage script sets 25 ps over it.
+
+Not checked
+-----------
+
+At the time of this record the global-route stage was still repairing: nothing of the top has been routed in
+detail, and there is no final database, GDS, sign-off run or project check of the top from this run. Whether the
+column blockages remove the M7 shorts, and how much of the margins the route keeps, is therefore not known yet.
+The 355 M6 DRC markers of run 25 along y = 313.1 to 313.4 um lie 2.1 to 2.4 um above the south edge of slice 2
+(``u_slice_2`` spans y = 311.04 to 360.72 um). The kit's own M6 rules (the platform's KLayout deck, its M6
+spacing and width rules only) were run on a 6 um strip of the slice's GDS along its south edge, and found no M6
+spacing or width marker there, so those markers come from the top's shapes or from the merge; the top's GDS of
+this run will show which.

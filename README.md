@@ -19,6 +19,12 @@ database was made from it without an ECO. Sign-off finds 24 shorted net groups (
 windows drawn, setup at -32.2 ps and hold at -23.0 ps at SS on extracted wires, and slew over the limit at 88
 pins. The second routing session, which gives the shorted nets room to detour, and the ECO have not run.
 
+Run 26 rebuilt both levels on a new machine from committed files. The slice came out the same as run 22 and
+passed its whole sign-off run again (SIGNOFF PASS, the same figures). The top now blocks its M7 power columns for
+the global router to the width that the detailed router cannot use, repairs on global-route wires with margins
+for what run 25 lost to extraction, and routes in detail in one session to the end; its global route has no
+overflow, and the run had not reached detailed routing when this was written (run record 26).
+
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
