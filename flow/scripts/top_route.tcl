@@ -13,8 +13,8 @@ estimate_parasitics -global_routing
 # the margin, it took 290 s and brought TNS from -1,490.5 to -199.5 ps.
 # The level's setup margin of 45 ps kept the repairer busy for over 40 minutes on run 26's global route, and one
 # of 25 ps for 50 minutes, without an end in sight: each move there routes the changed nets again for their
-# parasitics. This stage therefore repairs setup to the 10 ps of the tree stage, as run 25 did in minutes, and
-# what the route takes beyond that is the ECO's.
+# parasitics. This stage therefore repairs setup to the 10 ps of the tree stage, as in run 25, and what the
+# route takes beyond that is the ECO's.
 set route_setup_margin $setup_margin
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
