@@ -4,17 +4,19 @@ Rebuild on a new machine; top with M7 column blockages and margins for extractio
 The machine was replaced before this run and its build folder was lost, so both levels were rebuilt from
 committed files: ``make vmu_slice-views`` at commit 7b5635b (the slice's flow is unchanged since run 22), 8
 threads for placement and 6 for the back end, then ``make build/paca_vmu/6_final.gds TOP_FINAL_FROM=5_route``
-at commits 940e9dc and 50c804c. Three changes to the top, from run 25's reports:
+at commits 940e9dc, 50c804c and 3b43542. Three changes to the top, from run 25's reports:
 
 - Each M7 power column is covered for the global router by an M7 blockage that spans both straps and reaches
   0.088 um past their outer edges, where a signal wire's centre must keep 0.072 um of spacing and half its width
   from a strap wider than 0.033 um (``top_grid.tcl``). The detailed-route stage removes these blockages first.
-  In run 25 the global router counted tracks there that the detailed router could not use, and 26 M7 shorts
-  between read-data nets stood at the columns' edges through four iterations.
+  In run 25 each shorted read-data net's M7 guide lay in a global-route cell that a column's straps cover but
+  for the 0.224 um between them, which holds one such track at most, and 26 M7 shorts stood at the columns'
+  edges through four iterations.
 - The global-route stage repairs with margins for what run 25 lost between global-route and extracted wires
-  (setup 20 to 42 ps, hold 29.6 ps on the input paths, slew up to 388.7 ps against 320): slews 25% under the
-  limit, setup to 25 ps, hold to 15 ps, and the input ports' hold against a minimum input delay 20 ps earlier
-  than the specification's, in both modes (``top_hold.tcl``).
+  (worst setup from -11.8 to -32.2 ps, hold on the input paths from +5.9 to -23.7 ps at SS, slews up to 388.7 ps
+  against 320): slews 25% under the
+  limit, setup to 10 ps as before (see below), hold to 15 ps, and the input ports' hold against a minimum input
+  delay 20 ps earlier than the specification's, in both modes (``top_hold.tcl``).
 - The first detailed-route session routes on to the end, at most 21 iterations, at six threads, since a second
   session on run 25's route started over with track assignment on every wire.
 
@@ -57,8 +59,12 @@ blockages and derates) and all layers to 19.74%.
 
 The first attempt repaired setup to a 45 ps margin. Over 40 minutes after the global route had ended it was
 still in setup repair (the process's stack, read twice 15 minutes apart; its log is written only at the end),
-and it was stopped; the stage now repairs to 25 ps. The level's configuration still names 45 ps, since editing
-it would make every stage of the top run again, and the stage script sets 25 ps over it.
+and it was stopped. A second attempt with 25 ps spent about 25 minutes in the electrical repair (with the 25%
+slew margin) and was still in setup repair 50 minutes later, and was stopped too. In both the stack showed the
+repairer routing changed nets again for their parasitics (``updateDirtyRoutes``, ``rebuildUsedGrids``) between
+timing updates. The stage now repairs setup to the tree stage's 10 ps, as in run 25; what the route takes beyond
+that is the ECO's. The level's configuration still names 45 ps, since editing it would make every stage of the
+top run again, and the stage script sets the 10 ps over it.
 
 Not checked
 -----------
