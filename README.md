@@ -128,6 +128,11 @@ netlist. Other targets:
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes, not their
 dates. Runs use `THREADS=8` by default and repeat exactly at a fixed thread count.
 
+Time and memory on a 15-core, 48 GB machine (run 26): the slice from synthesis to its views takes two hours,
+and its whole sign-off run 13 minutes. The top takes 70 minutes from synthesis to the tree, and its global-route
+stage over 40 minutes. The top's detailed route held 37 to 39 GB at four threads (runs 23 and 25) and runs at
+six: give the machine a swap file beside its memory, since the out-of-memory killer stopped one route at 49 GB.
+
 ## Documents
 
 - `doc/specification.rst`: the design, its cycle rules, reset, scan, the workload, floorplan and budgets
