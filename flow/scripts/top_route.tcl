@@ -11,12 +11,13 @@ estimate_parasitics -global_routing
 # Setup repair here ran for over 20 minutes without reaching its first report line when the arbitration loop
 # missed by 97.6 ps on 1,328 endpoints (run 20). On the saved global route of run 23, with 455 endpoints inside
 # the margin, it took 290 s and brought TNS from -1,490.5 to -199.5 ps.
-# The level's setup margin of 45 ps kept the repairer busy for over 40 minutes on run 26's global route, and one
-# of 25 ps for 50 minutes, without an end in sight: each move there routes the changed nets again for their
-# parasitics. This stage therefore repairs setup to the 10 ps of the tree stage, as in run 25, and what the
-# route takes beyond that is the ECO's.
+# The level's setup margin of 45 ps kept the repairer busy for over 40 minutes on run 26's global route, one of
+# 25 ps for 50 minutes, and even the tree stage's 10 ps for 30 minutes, each time after the electrical repair had
+# spent 20 to 25 minutes inserting repeaters for the level's 25% slew margin: each move here routes the changed
+# nets again for their parasitics. This stage therefore repairs slews to the limit and setup to the 10 ps of the
+# tree stage, as in run 25; the slews and setup that the route takes beyond that are the ECO's.
 set route_setup_margin $setup_margin
-repair_design -slew_margin $route_slew_margin
+repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 source flow/scripts/top_hold.tcl
 repair_hold_modes $route_hold_margin $route_input_hold_margin
