@@ -4,7 +4,7 @@ Rebuild on a new machine; top with M7 column blockages and margins for extractio
 The machine was replaced before this run and its build folder was lost, so both levels were rebuilt from
 committed files: ``make vmu_slice-views`` at commit 7b5635b (the slice's flow is unchanged since run 22), 8
 threads for placement and 6 for the back end, then ``make build/paca_vmu/6_final.gds TOP_FINAL_FROM=5_route``
-at commits 940e9dc, 50c804c and 3b43542. Three changes to the top, from run 25's reports:
+at commits 940e9dc, 50c804c, 3b43542 and 4e7bb05. Three changes to the top, from run 25's reports:
 
 - Each M7 power column is covered for the global router by an M7 blockage that spans both straps and reaches
   0.088 um past their outer edges, where a signal wire's centre must keep 0.072 um of spacing and half its width
@@ -15,8 +15,8 @@ at commits 940e9dc, 50c804c and 3b43542. Three changes to the top, from run 25's
 - The global-route stage repairs with margins for what run 25 lost between global-route and extracted wires
   (worst setup from -11.8 to -32.2 ps, hold on the input paths from +5.9 to -23.7 ps at SS, slews up to 388.7 ps
   against 320): slews 25% under the
-  limit, setup to 10 ps as before (see below), hold to 15 ps, and the input ports' hold against a minimum input
-  delay 20 ps earlier than the specification's, in both modes (``top_hold.tcl``).
+  limit and setup to 45 ps at first, then both as before (see below); hold to 15 ps, and the input ports' hold
+  against a minimum input delay 20 ps earlier than the specification's, in both modes (``top_hold.tcl``).
 - The first detailed-route session routes on to the end, at most 21 iterations, at six threads, since a second
   session on run 25's route started over with track assignment on every wire.
 
@@ -62,9 +62,12 @@ still in setup repair (the process's stack, read twice 15 minutes apart; its log
 and it was stopped. A second attempt with 25 ps spent about 25 minutes in the electrical repair (with the 25%
 slew margin) and was still in setup repair 50 minutes later, and was stopped too. In both the stack showed the
 repairer routing changed nets again for their parasitics (``updateDirtyRoutes``, ``rebuildUsedGrids``) between
-timing updates. The stage now repairs setup to the tree stage's 10 ps, as in run 25; what the route takes beyond
-that is the ECO's. The level's configuration still names 45 ps, since editing it would make every stage of the
-top run again, and the stage script sets the 10 ps over it.
+timing updates. A third attempt with the tree stage's 10 ps spent over 20 minutes in the electrical repair and
+was still in setup repair 30 minutes later; run 25, with the same 10 ps but no slew margin, had finished this
+stage. The slew margin's repeaters are therefore taken as the cause, and the stage now repairs slews to the limit
+and setup to 10 ps, as in run 25, with the hold margins above; the slews and setup that the route takes beyond
+that are the ECO's. The level's configuration still names a 45 ps setup margin and a 25% slew margin, since
+editing it would make every stage of the top run again; the stage script no longer reads them.
 
 Not checked
 -----------
