@@ -21,9 +21,11 @@ pins. The second routing session, which gives the shorted nets room to detour, a
 
 Run 26 rebuilt both levels on a new machine from committed files. The slice came out the same as run 22 and
 passed its whole sign-off run again (SIGNOFF PASS, the same figures). The top now blocks its M7 power columns for
-the global router to the width that the detailed router cannot use, repairs on global-route wires with margins
-for what run 25 lost to extraction, and routes in detail in one session to the end; its global route has no
-overflow, and the run had not reached detailed routing when this was written (run record 26).
+the global router to the width that the detailed router cannot use, repairs hold on global-route wires with
+margins for what run 25 lost to extraction, and routes in detail in one session to the end; its global route has
+no overflow, and the run had not reached detailed routing when this was written (run record 26). Margins for
+setup and slew there were tried and left out, because with them the stage's repairs did not end within 50
+minutes.
 
 ## Targets and results
 
