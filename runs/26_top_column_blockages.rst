@@ -63,16 +63,19 @@ and it was stopped. A second attempt with 25 ps spent about 25 minutes in the el
 slew margin) and was still in setup repair 50 minutes later, and was stopped too. In both the stack showed the
 repairer routing changed nets again for their parasitics (``updateDirtyRoutes``, ``rebuildUsedGrids``) between
 timing updates. A third attempt with the tree stage's 10 ps spent over 20 minutes in the electrical repair and
-was still in setup repair 30 minutes later; run 25, with the same 10 ps but no slew margin, had finished this
-stage. The slew margin's repeaters are therefore taken as the cause, and the stage now repairs slews to the limit
-and setup to 10 ps, as in run 25, with the hold margins above; the slews and setup that the route takes beyond
-that are the ECO's. The level's configuration still names a 45 ps setup margin and a 25% slew margin, since
+was still in setup repair 30 minutes later, and was stopped, on the guess that the slew margin's repeaters made
+the setup repair long. The fourth attempt, which repairs slews to the limit and setup to 10 ps as run 25 did,
+with the hold margins above, disproved that guess: its electrical repair took a few minutes, but its setup repair
+ran from about 17:05 to 17:45 UTC, as long as the stopped ones, and only then did the hold repair begin. The
+setup repair on global-route wires is slow at any of these margins (run 25's stage was not timed), so the first
+two attempts were stopped too early to judge the 45 and 25 ps margins. The slews and setup that the route takes
+beyond the limit and 10 ps are the ECO's. The level's configuration still names a 45 ps setup margin and a 25% slew margin, since
 editing it would make every stage of the top run again; the stage script no longer reads them.
 
 Not checked
 -----------
 
-At the time of this record the global-route stage was still repairing: nothing of the top has been routed in
+At the time of this record the fourth attempt at the global-route stage was still repairing hold: nothing of the top has been routed in
 detail, and there is no final database, GDS, sign-off run or project check of the top from this run. Whether the
 column blockages remove the M7 shorts, and how much of the margins the route keeps, is therefore not known yet.
 The 355 M6 DRC markers of run 25 along y = 313.1 to 313.4 um lie 2.1 to 2.4 um above the south edge of slice 2

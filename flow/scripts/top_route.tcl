@@ -11,11 +11,11 @@ estimate_parasitics -global_routing
 # Setup repair here ran for over 20 minutes without reaching its first report line when the arbitration loop
 # missed by 97.6 ps on 1,328 endpoints (run 20). On the saved global route of run 23, with 455 endpoints inside
 # the margin, it took 290 s and brought TNS from -1,490.5 to -199.5 ps.
-# The level's setup margin of 45 ps kept the repairer busy for over 40 minutes on run 26's global route, one of
-# 25 ps for 50 minutes, and even the tree stage's 10 ps for 30 minutes, each time after the electrical repair had
-# spent 20 to 25 minutes inserting repeaters for the level's 25% slew margin: each move here routes the changed
-# nets again for their parasitics. This stage therefore repairs slews to the limit and setup to the 10 ps of the
-# tree stage, as in run 25; the slews and setup that the route takes beyond that are the ECO's.
+# Each move here routes the changed nets again for their parasitics. On run 26's global route the setup repair
+# with the tree stage's 10 ps and no slew margin took about 40 minutes; tries with the level's 45 ps, with 25 ps
+# and with 10 ps, all after a 25% slew margin, were stopped after 30 to 50 minutes of setup repair, too early to
+# judge them. This stage repairs slews to the limit and setup to 10 ps, as in run 25, and leaves what the route
+# takes beyond that to the ECO.
 set route_setup_margin $setup_margin
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

@@ -24,8 +24,8 @@ passed its whole sign-off run again (SIGNOFF PASS, the same figures). The top no
 the global router to the width that the detailed router cannot use, repairs hold on global-route wires with
 margins for what run 25 lost to extraction, and routes in detail in one session to the end; its global route has
 no overflow, and the run had not reached detailed routing when this was written (run record 26). Margins for
-setup and slew there were tried and left out, because with them the stage's repairs did not end within 50
-minutes.
+setup and slew there were tried and stopped after 30 to 50 minutes of setup repair; the stage without them also
+spent about 40 minutes in setup repair, so those margins were not judged.
 
 ## Targets and results
 
@@ -132,7 +132,7 @@ dates. Runs use `THREADS=8` by default and repeat exactly at a fixed thread coun
 
 Time and memory on a 15-core, 48 GB machine (run 26): the slice from synthesis to its views takes two hours,
 and its whole sign-off run 13 minutes. The top takes 70 minutes from synthesis to the tree, and its global-route
-stage over 40 minutes. The top's detailed route held 37 to 39 GB at four threads (runs 23 and 25) and runs at
+stage over an hour, most of it in setup repair. The top's detailed route held 37 to 39 GB at four threads (runs 23 and 25) and runs at
 six: give the machine a swap file beside its memory, since the out-of-memory killer stopped one route at 49 GB.
 
 ## Documents
