@@ -76,7 +76,7 @@ Not checked
 -----------
 
 At the end of the session the fourth attempt at the global-route stage was still repairing hold, which it had
-begun at about 17:45 UTC (20 minutes earlier, in the first of the two modes), and had written no database: nothing of the top has been routed in
+begun at about 17:45 UTC, and had written no database: nothing of the top has been routed in
 detail, and there is no final database, GDS, sign-off run or project check of the top from this run. Whether the
 column blockages remove the M7 shorts, and how much of the margins the route keeps, is therefore not known yet.
 The 355 M6 DRC markers of run 25 along y = 313.1 to 313.4 um lie 2.1 to 2.4 um above the south edge of slice 2
