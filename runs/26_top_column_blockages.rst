@@ -66,7 +66,7 @@ timing updates. A third attempt with the tree stage's 10 ps spent over 20 minute
 was still in setup repair 30 minutes later, and was stopped, on the guess that the slew margin's repeaters made
 the setup repair long. The fourth attempt, which repairs slews to the limit and setup to 10 ps as run 25 did,
 with the hold margins above, disproved that guess: its electrical repair took a few minutes, but its setup repair
-ran from about 17:05 to 17:45 UTC, as long as the stopped ones, and only then did the hold repair begin. The
+was seen in the process's stack at 17:10 and 17:30 UTC, and the hold repair only from 17:48, so it took about as long as the stopped ones. The
 setup repair on global-route wires is slow at any of these margins (run 25's stage was not timed), so the first
 two attempts were stopped too early to judge the 45 and 25 ps margins. The slews and setup that the route takes
 beyond the limit and 10 ps are the ECO's. The level's configuration still names a 45 ps setup margin and a 25% slew margin, since
@@ -75,8 +75,8 @@ editing it would make every stage of the top run again; the stage script no long
 Not checked
 -----------
 
-At the end of the session the fourth attempt at the global-route stage was still repairing hold, which it had
-begun at about 17:45 UTC, and had written no database: nothing of the top has been routed in
+At the end of the session the fourth attempt at the global-route stage was still repairing hold, in which its
+stack was seen from 17:48 UTC on, and had written no database: nothing of the top has been routed in
 detail, and there is no final database, GDS, sign-off run or project check of the top from this run. Whether the
 column blockages remove the M7 shorts, and how much of the margins the route keeps, is therefore not known yet.
 The 355 M6 DRC markers of run 25 along y = 313.1 to 313.4 um lie 2.1 to 2.4 um above the south edge of slice 2
