@@ -33,10 +33,10 @@ gds = "build/vmu_slice/6_final.gds"
 lib = { slow = "build/vmu_slice/views/vmu_slice_slow.lib", fast = "build/vmu_slice/views/vmu_slice_fast.lib", typical = "build/vmu_slice/views/vmu_slice_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "vmu_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement"
+reason = "scan chains are stitched by location after placement; each chain runs through the top logic beside its slice into that slice's scan_in pin, which the RTL wires straight to the top's scan_in port, and the slice reads scan_in only with scan_en high"
 
 [[crossing]]
 scheme = "synchroniser"

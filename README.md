@@ -93,11 +93,11 @@ off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog
 ASAP7 platform files under `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 
 Where `signoff` cannot serve the design, the item stays open in `signoff/pending` with a reason that starts with
-`tool:`, and a check of the project's own stands in. One such item is open: `[[inserted]]` names only top-level
-ports as rewired by scan insertion, while the top's chains, stitched at layout, run through each slice's
-`scan_in[0]` and `scan_in[1]`. The equivalence and RTL checks compare those 16 macro inputs as function and find
-them changed (all 26,608 other macro inputs match, run 25). The scan shift simulation through all 16 chains
-(`make scan-paca_vmu`) stands in for them.
+`tool:`, and a check of the project's own stands in. No such item is open. The equivalence and RTL checks at the top
+once compared every slice's `scan_in[0]` and `scan_in[1]`, which the chains stitched at layout drive from the top
+logic, as changed macro inputs (16 of 26,624, run 25); `[[inserted]]` now holds those pins at 0 as well as
+`scan_en`, and with that setting both checks passed on the placed and repaired top of run 26 (`--only equiv` and
+`--only rtl` on the tree-stage database, not on a final netlist).
 
 ## Use
 
