@@ -2,12 +2,23 @@ set checkpoint 4_cts
 source flow/scripts/top_load.tcl
 source flow/scripts/top_route_layers.tcl
 
+# hold repair on placement wires, before the global route
+# On run 26's global route, hold repair with the level's route margins (15 ps, 35 ps at the input ports) was still
+# running after 42 minutes, because each buffer that it inserts there is routed again for its parasitics. The
+# paths that these margins are for are short, and run 25's loss on them came from the clock's arrival at the
+# ingress registers, not from their data wires, so the hold repair runs here on placement wires, as in the tree
+# stage, where it inserted 8,874 buffers in 27 minutes. The global route then routes the buffers with the rest.
+estimate_parasitics -placement
+source flow/scripts/top_hold.tcl
+repair_hold_modes $route_hold_margin $route_input_hold_margin
+detailed_placement
+
 # global route
 # Overflow stops the stage here, because detailed routing does not converge on an overflowing guide.
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# electrical, setup and hold repair on global-route wires
+# electrical and setup repair on global-route wires
 # Setup repair here ran for over 20 minutes without reaching its first report line when the arbitration loop
 # missed by 97.6 ps on 1,328 endpoints (run 20). On the saved global route of run 23, with 455 endpoints inside
 # the margin, it took 290 s and brought TNS from -1,490.5 to -199.5 ps.
@@ -16,11 +27,10 @@ estimate_parasitics -global_routing
 # and with 10 ps, all after a 25% slew margin, were stopped after 30 to 50 minutes of setup repair, too early to
 # judge them. This stage repairs slews to the limit and setup to 10 ps, as in run 25, and leaves what the route
 # takes beyond that to the ECO.
+# Hold is not repaired again on these wires; the stage's report gives what the setup repair left of it.
 set route_setup_margin $setup_margin
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-source flow/scripts/top_hold.tcl
-repair_hold_modes $route_hold_margin $route_input_hold_margin
 
 global_route -start_incremental
 detailed_placement
