@@ -72,6 +72,31 @@ two attempts were stopped too early to judge the 45 and 25 ps margins. The slews
 beyond the limit and 10 ps are the ECO's. The level's configuration still names a 45 ps setup margin and a 25% slew margin, since
 editing it would make every stage of the top run again; the stage script no longer reads them.
 
+The fifth attempt (commit 4997e3c, next session, 8 threads) repairs hold first, on placement wires and with the
+same margins, and then routes: on global-route wires each hold buffer is routed again for its parasitics, which
+is why the fourth attempt's hold repair had not ended after 42 minutes. The stage started at 18:35 UTC and wrote
+its database at 20:24:
+
+::
+
+    hold repair: minimum input delay -20 ps at 1322 input ports
+    hold repair, mode func, call 1: worst -13.6 -> 0.9 ps, total -29122.8 -> 0.0 ps     (2,498 buffers)
+    hold repair, mode func, call 2: worst 0.9 -> 15.0 ps, total 0.0 -> 0.0 ps           (11 buffers)
+    hold repair, mode shift, call 1: worst -5.6 -> 15.0 ps, total -11.2 -> 0.0 ps       (3 buffers)
+    M7             4894484       1313568           26.84%             0 /  0 /  0
+    Total         23758970       4723462           19.88%             0 /  0 /  0
+    [INFO RSZ-0034] Found 96 slew violations.      (99 buffers)
+    [INFO RSZ-0094] Found 420 endpoints with setup violations.
+           0* ... WNS -21.353 ... u_replay.g_slot\[1\].g_lane\[4\].onehot_register\[16\]/D
+        final ... 177 resized, 49 inserted, 1 removed, 44 pin swaps, WNS 10.023
+    func slow setup_wns_ps 8.3 setup_tns_ps 0.0 hold_wns_ps 14.8
+    func fast setup_wns_ps 166.2 setup_tns_ps 0.0 hold_wns_ps 5.4
+
+The process's stack showed the hold repair at 18:41 and 18:56 UTC, a timing query between its calls at 19:16, and
+the setup repair at 19:31, 19:57, 20:12 and 20:22; the global route itself took 8 minutes. The hold figures above are against the
+specification's input delays, with the 20 ps taken off only during the repair. Detailed routing started from this
+database at 20:24 UTC.
+
 Not checked
 -----------
 
