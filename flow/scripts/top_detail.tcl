@@ -72,5 +72,7 @@ foreach inst [$block getInsts] {
 # route began with track assignment over every wire and had not ended its first iteration after 80 minutes (run
 # record 25), so this session routes on to the end, at most 21 iterations (-droute_end_iter counts from 0). The
 # second session (top_detail_more.tcl) only gives nets still shorted on M7 room to detour.
-detailed_route -droute_end_iter 20 -output_drc $reports/5_route_first_drc.rpt -verbose 1
+# The session's log is written in blocks, and run 26's route showed nothing of its iterations for over three hours,
+# so the router writes its violation report after every iteration as well, for the run's progress.
+detailed_route -droute_end_iter 20 -output_drc $reports/5_route_first_drc.rpt -drc_report_iter_step 1 -verbose 1
 write_db $build/5_route_first.odb
