@@ -97,15 +97,27 @@ the setup repair at 19:31, 19:57, 20:12 and 20:22; the global route itself took 
 specification's input delays, with the 20 ps taken off only during the repair. Detailed routing started from this
 database at 20:24 UTC.
 
+Detailed route
+--------------
+
+``top_detail.tcl`` at six threads, from the database above. The session began routing at 20:32 UTC and held 37.6
+to 38.9 GB (the process's resident size, read at 20:57, 22:22, 22:48 and 23:36 UTC), with no swap used. Its log
+is written in blocks and ends in track assignment at 20:32, so the iterations that it reached are not known. At
+00:00 UTC, three and a half hours in, it had written no database, and it was stopped when the session ended for
+the hand-over. A stack read at 22:22 showed the router's workers in a search-and-repair iteration.
+
+The next run routes at eight threads, since the memory hardly followed the thread count (37 to 39 GB at four in
+runs 23 and 25), and the router writes its violation report after every iteration, so that the run's progress can
+be read while it runs (commit 89a38c0).
+
 Not checked
 -----------
 
-At the end of the session the fourth attempt at the global-route stage was still repairing hold, in which its
-stack was seen from 17:48 UTC on, and had written no database: nothing of the top has been routed in
-detail, and there is no final database, GDS, sign-off run or project check of the top from this run. Whether the
-column blockages remove the M7 shorts, and how much of the margins the route keeps, is therefore not known yet.
+At the end of this run's second session nothing of the top had been routed in detail, and there is no final
+database, GDS, sign-off run or project check of the top from this run. Whether the column blockages remove the
+M7 shorts, and how much of the margins the route keeps, is therefore not known yet.
 The 355 M6 DRC markers of run 25 along y = 313.1 to 313.4 um lie 2.1 to 2.4 um above the south edge of slice 2
 (``u_slice_2`` spans y = 311.04 to 360.72 um). The kit's own M6 rules (the platform's KLayout deck, its M6
 spacing and width rules only) were run on a 6 um strip of the slice's GDS along its south edge, and found no M6
-spacing or width marker there, so those markers come from the top's shapes or from the merge; the top's GDS of
-this run will show which.
+spacing or width marker there, so those markers come from the top's shapes or from the merge; the top's GDS
+will show which.

@@ -238,10 +238,11 @@ taps.
    * - `26 <26_top_column_blockages.rst>`_
      - both
      - slice rebuilt, whole sign-off run (SIGNOFF PASS, as run 22); top with M7 column blockages for the global
-       router and margins for extraction: tree and global route, repair on global-route wires in progress
-     - +9.6 (slice, sign-off); +11.4 (top, after the tree)
+       router and margins for extraction: tree and global route with repair; detailed route stopped unfinished
+       after three and a half hours
+     - +9.6 (slice, sign-off); +8.3 (top, global route)
      - 0
-     - +8.5 (slice, FF, sign-off)
+     - +8.5 (slice, FF, sign-off); +5.4 (top, FF, global route)
      - 0
-     - slice pass (36 of 85 windows); top not routed in detail yet
+     - slice pass (36 of 85 windows); top not routed in detail
      - slice 4,525 (placed); top 76,619 (after the tree)

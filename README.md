@@ -21,11 +21,12 @@ pins. The second routing session, which gives the shorted nets room to detour, a
 
 Run 26 rebuilt both levels on a new machine from committed files. The slice came out the same as run 22 and
 passed its whole sign-off run again (SIGNOFF PASS, the same figures). The top now blocks its M7 power columns for
-the global router to the width that the detailed router cannot use, repairs hold on global-route wires with
-margins for what run 25 lost to extraction, and routes in detail in one session to the end; its global route has
-no overflow, and the run had not reached detailed routing when this was written (run record 26). Margins for
-setup and slew there were tried and stopped after 30 to 50 minutes of setup repair; the stage without them also
-spent about 40 minutes in setup repair, so those margins were not judged.
+the global router to the width that the detailed router cannot use, repairs hold with margins for what run 25
+lost to extraction (on placement wires, before the global route), and setup on global-route wires; that stage
+ended with no overflow, +8.3 ps setup at SS and +5.4 ps hold at FF. Its detailed route, in one session to the
+end, had not finished after three and a half hours at six threads and was stopped at the end of the session
+(run record 26). The top's latest figures from a final database and a whole sign-off run are therefore still
+run 25's.
 
 ## Targets and results
 
@@ -132,8 +133,10 @@ dates. Runs use `THREADS=8` by default and repeat exactly at a fixed thread coun
 
 Time and memory on a 15-core, 48 GB machine (run 26): the slice from synthesis to its views takes two hours,
 and its whole sign-off run 13 minutes. The top takes 70 minutes from synthesis to the tree, and its global-route
-stage over an hour, most of it in setup repair. The top's detailed route held 37 to 39 GB at four threads (runs 23 and 25) and runs at
-six: give the machine a swap file beside its memory, since the out-of-memory killer stopped one route at 49 GB.
+stage about two hours (hold repair on placement wires about 40 minutes, setup repair on global-route wires about
+50). The top's detailed route held 37 to 39 GB at four threads (runs 23 and 25) and at six (run 26), where it
+had not ended after three and a half hours; it now runs at eight. Give the machine a swap file beside its memory,
+since the out-of-memory killer stopped one route at 49 GB.
 
 ## Documents
 
