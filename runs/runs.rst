@@ -246,3 +246,14 @@ taps.
      - 0
      - slice pass (36 of 85 windows); top not routed in detail
      - slice 4,525 (placed); top 76,619 (after the tree)
+   * - `27 <27_top_detailed_route.rst>`_
+     - ``paca_vmu``
+     - detailed route of run 26's global route to the end at eight threads (2 router violations, no M7 short);
+       final and GDS without an ECO; whole sign-off run started, its timing checks not ended at the time of the
+       record
+     - -50.2 (final stage's own report, extracted)
+     - -12,878
+     - -4.5 (SS), -9.6 (FF), final stage's own report
+     - 0
+     - 349 (410 of 2,050 windows); LVS 2 shorted groups
+     - 77,366

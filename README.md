@@ -9,24 +9,15 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 ![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
-The design is **not signed off**. The slice (run 22) is routed to a GDS and passes its whole sign-off run in both
-modes: SIGNOFF PASS. The top (run 25) is built on that slice's views and now has a final database, a GDS and a
-whole sign-off run in both modes, with every miss in `signoff/pending`. Its tree meets setup (+11.4 ps) and hold in
-both modes, now that hold is repaired under each mode's own constraints, and its global route has no overflow.
-Its detailed route is unfinished: the first session ended its fourth iteration at 78 router violations, 26 of them
-M7 shorts beside three M7 power columns where the slices' `rd_bus` pins lie under the straps, and the final
-database was made from it without an ECO. Sign-off finds 24 shorted net groups (LVS), 360 DRC markers in the
-windows drawn, setup at -32.2 ps and hold at -23.0 ps at SS on extracted wires, and slew over the limit at 88
-pins. The second routing session, which gives the shorted nets room to detour, and the ECO have not run.
-
-Run 26 rebuilt both levels on a new machine from committed files. The slice came out the same as run 22 and
-passed its whole sign-off run again (SIGNOFF PASS, the same figures). The top now blocks its M7 power columns for
-the global router to the width that the detailed router cannot use, repairs hold with margins for what run 25
-lost to extraction (on placement wires, before the global route), and setup on global-route wires; that stage
-ended with no overflow, +8.3 ps setup at SS and +5.4 ps hold at FF. Its detailed route, in one session to the
-end, had not finished after three and a half hours at six threads and was stopped at the end of the session
-(run record 26). The top's latest figures from a final database and a whole sign-off run are therefore still
-run 25's.
+The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26) is routed to a GDS and passes
+its whole sign-off run in both modes: SIGNOFF PASS. The top (run 27) is built on that slice's views, is routed in
+detail to the end (two router violations, no M7 short), and has a final database and a GDS, without an ECO. Its
+whole sign-off run passes lock, size, design, structure, bench, equiv, coverage, rtl, gatesim, mutants, crossings
+and grid, and finds two shorted net groups (LVS) and 349 M6 DRC markers in the windows drawn; its timing checks had
+not ended when run record 27 was written. The final stage's own report gives setup -50.2 ps at SS and hold -9.6 ps
+at FF on extracted wires, and 70 pins over the slew limit, which the ECO has not repaired. The M6 markers come from
+the top's grid, whose M6 straps cross every slice over the slices' own M6 wires (run record 27); the grid script
+has not been fixed yet.
 
 ## Targets and results
 
@@ -34,13 +25,13 @@ run 25's.
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
 | hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | -32.2 ps routed and extracted, sign-off, no ECO (open); +11.4 ps after the tree | run 25 |
-| top route | no overflow, clean DRC and LVS | no global-route overflow; 78 router violations after four iterations, 24 shorted net groups in LVS, 360 DRC markers (open) | run 25 |
-| hold, top | 8 ps uncertainty | -23.0 ps at SS, -16.5 ps at FF, sign-off, no ECO (open) | run 25 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, final stage's report, no ECO (open); flat -90.2 ps | run 27 |
+| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations, 2 shorted net groups in LVS, 349 M6 DRC markers from the grid's straps over the slices (open) | run 27 |
+| hold, top | 8 ps uncertainty | -4.5 ps at SS, -9.6 ps at FF, final stage's report, no ECO (open) | run 27 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
-| SLVT share | at most 32% of cells | top 8.8% at synthesis (of 46,724 cells), 2.8% placed with repeaters (run 14); slice 0% | run 20, `make targets-slvt` |
+| SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | run 27, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
 | static IR drop, top | 2.0% of the 3% per rail | not read: run 25's report was lost with its build folder before the figure was copied (open) | run 25 |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
@@ -68,22 +59,21 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
 slice with its GDS and a whole sign-off run.
 
-Open, each with its figure in `signoff/pending`: the top's route (router shorts, DRC), its timing and slews,
-which the ECO has not repaired, and the sign-off items that follow from them. The project's own checks (flat
-timing, scan shift through every chain, a four-state run after reset, and the target measurements below) ran on
-the top's final netlist and parasitics in run 25: scan shift and the four-state run pass, the target
-measurements pass, and flat timing fails on the same misses as sign-off (-51.0 ps setup on the read-data
-crossing, -21.6 ps hold from `req_data`).
+Open, each with its figure in `signoff/pending`: the top's grid (M6 straps over the slices), its two router
+shorts, its timing and slews, which the ECO has not repaired, and the sign-off items that follow from them. The
+project's own checks ran on the top's final netlist and parasitics in run 27: scan shift, the four-state run and
+the target measurements pass, and flat timing fails (-90.2 ps setup on the read-data crossing from slice 0 to slice
+7, -7.6 ps hold from `req_data` at SS).
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
-design review row calls for an RTL change, and the top's remaining misses (run 25) lie in its route and in
-timing that the ECO repairs. Any later RTL change needs a reason from a report, a
+design review row calls for an RTL change, and the top's remaining misses (run 27) lie in its grid, its route and
+timing that the ECO repairs; flat timing's read-data crossing (-90.2 ps) has not yet been judged against that. Any later RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
-`make handoff` collects the hand-off views. The top's detailed router holds 37 to 39 GB at four threads (runs 23
-and 25); in run 23 it was killed at 49 GB in its fourth iteration, which in run 25 stayed at 37 GB. A machine with
-48 GB should have swap for that stage; run 25 ran with a 24 GB swap file, which was not used. The handed-over
+`make handoff` collects the hand-off views. The top's detailed router holds 37 to 42 GB at four to eight threads (runs 23,
+25 and 27); in run 23 it was killed at 49 GB in its fourth iteration. A machine with 48 GB should have swap for
+that stage; runs 25 to 27 ran with swap files, which were not used. The handed-over
 constraints source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract
 leaves out its M6 obstruction, which the top replaces by routing blockages of its own.
 
@@ -98,7 +88,7 @@ Where `signoff` cannot serve the design, the item stays open in `signoff/pending
 once compared every slice's `scan_in[0]` and `scan_in[1]`, which the chains stitched at layout drive from the top
 logic, as changed macro inputs (16 of 26,624, run 25); `[[inserted]]` now holds those pins at 0 as well as
 `scan_en`, and with that setting both checks passed on the placed and repaired top of run 26 (`--only equiv` and
-`--only rtl` on the tree-stage database, not on a final netlist).
+`--only rtl` on the tree-stage database) and in run 27's whole run on the final netlist.
 
 ## Use
 
@@ -131,12 +121,11 @@ netlist. Other targets:
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes, not their
 dates. Runs use `THREADS=8` by default and repeat exactly at a fixed thread count.
 
-Time and memory on a 15-core, 48 GB machine (run 26): the slice from synthesis to its views takes two hours,
-and its whole sign-off run 13 minutes. The top takes 70 minutes from synthesis to the tree, and its global-route
-stage about two hours (hold repair on placement wires about 40 minutes, setup repair on global-route wires about
-50). The top's detailed route held 37 to 39 GB at four threads (runs 23 and 25) and at six (run 26), where it
-had not ended after three and a half hours; it now runs at eight. Give the machine a swap file beside its memory,
-since the out-of-memory killer stopped one route at 49 GB.
+Time and memory on a 15-core, 48 GB machine (runs 26 and 27): the slice from synthesis to its views takes two
+hours, and its whole sign-off run 13 minutes. The top takes 70 minutes from synthesis to the tree, its global-route
+stage about two hours, and its detailed route 3 h 43 min at eight threads with a peak of 41.7 GB (run 27; the first
+two iterations were slower than at four threads in run 25). Its whole sign-off run took over 66 minutes to the end
+of drc. Give the machine a swap file beside its memory, since the out-of-memory killer stopped one route at 49 GB.
 
 ## Documents
 
