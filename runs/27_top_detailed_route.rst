@@ -79,7 +79,7 @@ had ended when this record was written:
 
 ::
 
-    PASS  lock, size, design, structure, bench, equiv, coverage, rtl, gatesim, mutants, crossings
+    PASS  lock, size, design, structure, bench, equiv, coverage, rtl, gatesim, mutants, crossings, power
     N/A   antenna (the kit has no antenna rules), rebuilt, frozen
     FAIL  grid     7 of 8 items passed: nothing fails under the pending row paca_vmu:grid: remove the row
     OPEN  lvs      fail shorts: 2 shorts: VDD to VSS to net41506 to net41510, net43953 to net51092
@@ -128,7 +128,7 @@ was in setup repair from 909 failing endpoints.
 Not checked
 -----------
 
-The rest of the whole sign-off run (timing, slack, clocks, electrical, power, ir, routing and the record) had not
+The rest of the whole sign-off run (timing, slack, clocks, electrical, ir, routing and the record) had not
 ended when this record was written, so its figures are not here and ``signoff/pending`` carries the final stage's
 own figures for slack and electrical. The VDD-to-VSS short group was not located. The ECO and the grid fix have
 not run.
