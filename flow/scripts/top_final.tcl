@@ -5,6 +5,10 @@ if {[info exists ::env(FINAL_FROM)]} {
 }
 source flow/scripts/top_load.tcl
 
+# The core grid's M6 straps over the slices go before anything is written.
+source flow/scripts/top_grid_trim.tcl
+trim_slice_straps $block
+
 # stale scan_out ties
 # The chain stitch moves each scan_out port onto its chain's last flop, but leaves the tie cell and buffer that
 # held the port low, driving a net that still has the port's name. Written out, that net joins the port and
