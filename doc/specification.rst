@@ -14,8 +14,9 @@ cycle rules that the reference model and the RTL both follow, the physical plan 
 
 The RTL is frozen at commit 661626f, the last change to the RTL: every bench run passes, the benches catch every
 mutant that sign-off draws, line and branch coverage are complete at both levels, no design review row is open, and
-the top's remaining timing misses (run record 23) lie on wires, repeaters and clock gates between the top and the
-slices. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+the top's remaining timing misses (run record 28) lie in its route, its repeaters and its clock tree, and in the
+slice views' setup taken at no input slew, which an ECO and the views can address. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 Levels and units
 ----------------

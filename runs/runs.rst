@@ -257,3 +257,14 @@ taps.
      - 0
      - 349 (410 of 2,050 windows); LVS 2 shorted groups
      - 77,366
+   * - `28 <28_top_grid_trim.rst>`_
+     - ``paca_vmu``
+     - run 27's route with the grid's M6 straps over the slices removed in the final stage; final, GDS, whole
+       sign-off run (its last timing audits had not ended at the time of the record) and the project's checks
+       with their bad inputs; ECO repair to +2.9 ps, its detailed route stopped for memory
+     - -50.2 (sign-off, extracted); +2.9 after the ECO's repair, before its route
+     - -12,880
+     - -8.6 (SS), -6.1 (FF), sign-off
+     - 0
+     - 0 (410 windows); LVS 1 shorted pair
+     - 77,366

@@ -10,14 +10,13 @@ slice, `vmu_slice`, each holding four SRAMs.
 ![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
 The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26) is routed to a GDS and passes
-its whole sign-off run in both modes: SIGNOFF PASS. The top (run 27) is built on that slice's views, is routed in
-detail to the end (two router violations, no M7 short), and has a final database and a GDS, without an ECO. Its
-whole sign-off run passes lock, size, design, structure, bench, equiv, coverage, rtl, gatesim, mutants, crossings
-and grid, and finds two shorted net groups (LVS) and 349 M6 DRC markers in the windows drawn; its timing checks had
-not ended when run record 27 was written. The final stage's own report gives setup -50.2 ps at SS and hold -9.6 ps
-at FF on extracted wires, and 70 pins over the slew limit, which the ECO has not repaired. The M6 markers come from
-the top's grid, whose M6 straps cross every slice over the slices' own M6 wires (run record 27); the grid script
-has not been fixed yet.
+its whole sign-off run in both modes: SIGNOFF PASS. The top (runs 27 and 28) is built on that slice's views, is
+routed in detail to the end, and has a final database and a GDS, without an ECO. Its final stage removes the
+grid's M6 straps over the slices (run 28). Its whole sign-off run on that database, in both modes, had not
+ended when run record 28 was written (nine checks, among them clocks, sdc and ir, were still owed): so
+far it finds no DRC marker in the windows drawn and one shorted net pair (LVS, a router leftover), and misses on
+setup (-50.2 ps at SS), hold (-8.6 ps at SS) and slew (70 pins at SS). An ECO trial on the same route repaired
+setup to +2.9 ps and hold to +6.0 ps before its detailed route, which was stopped for memory (run record 28).
 
 ## Targets and results
 
@@ -25,13 +24,13 @@ has not been fixed yet.
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
 | hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, final stage's report, no ECO (open); flat -90.2 ps | run 27 |
-| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations, 2 shorted net groups in LVS, 349 M6 DRC markers from the grid's straps over the slices (open) | run 27 |
-| hold, top | 8 ps uncertainty | -4.5 ps at SS, -9.6 ps at FF, final stage's report, no ECO (open) | run 27 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route | run 28 |
+| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open) | runs 27 and 28 |
+| hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | run 28 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
-| SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | run 27, `make targets-slvt` |
+| SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | run 28, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
 | static IR drop, top | 2.0% of the 3% per rail | not read: run 25's report was lost with its build folder before the figure was copied (open) | run 25 |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
@@ -59,21 +58,25 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
 slice with its GDS and a whole sign-off run.
 
-Open, each with its figure in `signoff/pending`: the top's grid (M6 straps over the slices), its two router
-shorts, its timing and slews, which the ECO has not repaired, and the sign-off items that follow from them. The
-project's own checks ran on the top's final netlist and parasitics in run 27: scan shift, the four-state run and
-the target measurements pass, and flat timing fails (-90.2 ps setup on the read-data crossing from slice 0 to slice
-7, -7.6 ps hold from `req_data` at SS).
+Open, each with its figure in `signoff/pending`: the top's remaining router short, its timing and slews, which the
+ECO has not yet repaired on a routed database, the sign-off items that follow from them, and the checks that
+run 28's whole run had not reported when it was recorded (clocks, sdc, constrained, exceptions, levels, goals,
+ir, routing and the record). The project's own
+checks ran on the top's final netlist and parasitics in run 28, each with its bad input: scan shift, the
+four-state run and the target measurements pass, and flat timing fails (-90.2 ps setup on the read-data crossing
+from slice 0 to slice 7, -7.6 ps hold from `req_data` at SS).
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
-design review row calls for an RTL change, and the top's remaining misses (run 27) lie in its grid, its route and
-timing that the ECO repairs; flat timing's read-data crossing (-90.2 ps) has not yet been judged against that. Any later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
+the ECO's repair brought to +2.9 ps setup before its route. The read-data crossing that flat timing reads at -90.2
+ps runs through the top's repeaters with 244 to 286 ps of slew, and about 27 ps of the gap to the top's own timing
+comes from the slice views' setup taken at no input slew (run record 28): layout and views, not the RTL. Any later
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
-`make handoff` collects the hand-off views. The top's detailed router holds 37 to 42 GB at four to eight threads (runs 23,
-25 and 27); in run 23 it was killed at 49 GB in its fourth iteration. A machine with 48 GB should have swap for
-that stage; runs 25 to 27 ran with swap files, which were not used. The handed-over
+`make handoff` collects the hand-off views. The top's detailed router holds 37 to 42 GB at four to eight threads
+(runs 23, 25 and 27); in run 23 it was killed at 49 GB in its fourth iteration. A machine with 48 GB should have
+swap for that stage; runs 25 to 27 ran with swap files, which were not used. The handed-over
 constraints source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract
 leaves out its M6 obstruction, which the top replaces by routing blockages of its own.
 
@@ -88,7 +91,7 @@ Where `signoff` cannot serve the design, the item stays open in `signoff/pending
 once compared every slice's `scan_in[0]` and `scan_in[1]`, which the chains stitched at layout drive from the top
 logic, as changed macro inputs (16 of 26,624, run 25); `[[inserted]]` now holds those pins at 0 as well as
 `scan_en`, and with that setting both checks passed on the placed and repaired top of run 26 (`--only equiv` and
-`--only rtl` on the tree-stage database) and in run 27's whole run on the final netlist.
+`--only rtl` on the tree-stage database) and in the whole runs of runs 27 and 28 on the final netlist.
 
 ## Use
 
@@ -121,11 +124,14 @@ netlist. Other targets:
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes, not their
 dates. Runs use `THREADS=8` by default and repeat exactly at a fixed thread count.
 
-Time and memory on a 15-core, 48 GB machine (runs 26 and 27): the slice from synthesis to its views takes two
+Time and memory on a 15-core, 48 GB machine (runs 26 to 28): the slice from synthesis to its views takes two
 hours, and its whole sign-off run 13 minutes. The top takes 70 minutes from synthesis to the tree, its global-route
 stage about two hours, and its detailed route 3 h 43 min at eight threads with a peak of 41.7 GB (run 27; the first
-two iterations were slower than at four threads in run 25). Its whole sign-off run took over 66 minutes to the end
-of drc. Give the machine a swap file beside its memory, since the out-of-memory killer stopped one route at 49 GB.
+two iterations were slower than at four threads in run 25). Its whole sign-off run (run 28) reached drc after 79
+minutes, lvs after 88 and slack after 138, and its single-threaded timing audits were still running after four
+hours; the ECO's setup repair took about an hour. Give the machine a swap file beside its memory, since the
+out-of-memory killer stopped one route at 49 GB, and do not start the top's detailed route beside the sign-off run,
+which holds about 20 GB.
 
 ## Documents
 
