@@ -19,14 +19,16 @@ proc placement_state {} {
 
 # repair on extracted wires
 # The top repairs with its own sequence rather than the slice's (eco_repair.tcl). On run 27's route, the
-# slice's sequence spent over 100 minutes in setup repair without printing a second progress line: its rebuffer
-# move failed on every high-fanout net of the replay queue (RSZ-0075, and RSZ-0074 'failed to build tree from
-# global routes' when tried alone), since the global route kept with the routed database does not reach every pin
-# of those nets. Without buffer moves, a trial on the same database took WNS from -50.2 to -27.8 ps in 30
+# slice's sequence spent about 100 minutes in the stage, most in setup repair, without a second progress line:
+# its rebuffer move failed on every high-fanout net of the replay queue (RSZ-0075, and RSZ-0074 'failed to build
+# tree from global routes' when tried alone), since the global route kept with the routed database does not reach
+# every pin of those nets. Without buffer moves, a trial on the same database took WNS from -50.2 to -27.8 ps in 30
 # iterations, at about 20 s an iteration, and then stopped on the same error from another move (run record 28).
 # The setup repair is therefore limited to sizing, VT swap and pin swap, which need no tree from the global
-# route, and to a fixed number of iterations, so that the stage ends in bounded time. Should it still stop on an
-# error, the stage says so in its log and goes on with the moves made until then.
+# route. Should it still stop on an error, the stage says so in its log and goes on with the moves made until
+# then. On run 27's route it took about an hour and reached +2.9 ps at SS before the route; the iteration limit
+# below did not bound it there (its progress line counted 1,008 iterations), so the stage's time is not bounded
+# by it.
 # Only cells that the repair adds, resizes or moves lose their wires, and the router then reroutes their nets.
 set eco_setup_iterations 100
 set before [placement_state]
