@@ -47,8 +47,9 @@ Sign-off
                    u_replay.g_slot[1].g_lane[11].onehot_register[26]/D, 662 of 45129 endpoints miss, 12.88 ns in all;
                    hold -0.008566 ns at SS, -0.007647 at TT, -0.006085 at FF in both modes, req_data[41] to
                    u_ingress.g_entry[0].data_register[41]/D, 4 endpoints each
-    (not reported when this record was written: clocks, sdc, constrained, exceptions, levels, goals, ir,
-    routing, record)
+    OPEN  ir       fail drop/VSS: 8.8977 % (at most 2), 62.3 mV at place47117 (356.4, 310.5); VDD passes
+    (not reported when this record was written: clocks, sdc, constrained, exceptions, levels, goals, routing,
+    record)
 
 The grid trim removed both of run 27's layout faults that came from the straps. drc finds no marker in the windows
 that it draws; it fails only because its pending row, written for run 27's 349 M6 markers, no longer matches
@@ -58,8 +59,18 @@ violations of run 27, M6 at (399.5 to 400.2, 160.45) um beside slice 5's east ed
 
 The run started at 07:20 UTC. drc ended after 79 minutes, lvs after 88, slack after 138 and grid after 119; its
 timing audit of mode shift at SS, single-threaded, ran from 09:55 to about 11:50, its IR analysis of VSS
-followed, and the audit of mode func at SS had not started when this record was written. The checks still
+followed (ir reported after 287 minutes), and the audit of mode func at SS had not ended when this record was
+written. The checks still
 owed are listed in ``signoff/pending`` as not reported.
+
+The IR check's worst VSS point lies in the channel between slices 2 and 3, one row below slice 2. In the final
+DEF, every rail that crosses that channel has a stack of vias up to the M7 columns (VDD rails at y = 301.05 to
+310.23 um, VSS rails at 300.78 to 309.96 um, eight or nine stacks each), except the VSS rail at y = 310.50 um, the
+channel's north row, which runs from x = 0.54 to 408.13 um with none: it is fed only from the strip, about 125 um
+west of the worst point. All seven channels are alike: each has 18 VDD rails with stacks and 19 VSS rails, of
+which the north one (y = 68.58, 129.06, 189.54, 250.02, 310.50, 370.98 and 431.46 um) has none. The rail lies
+0.54 um below a slice; the grid generator's reason for leaving it without stacks, presumably the slices' halo,
+was not read. The trim does not touch rails or stacks.
 
 .. image:: 28_top_grid_trim.png
 

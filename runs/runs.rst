@@ -266,5 +266,5 @@ taps.
      - -12,880
      - -8.6 (SS), -6.1 (FF), sign-off
      - 0
-     - 0 (410 windows); LVS 1 shorted pair
+     - 0 (410 windows); LVS 1 shorted pair; IR VSS 8.9%
      - 77,366

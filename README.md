@@ -13,7 +13,7 @@ The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26
 its whole sign-off run in both modes: SIGNOFF PASS. The top (runs 27 and 28) is built on that slice's views, is
 routed in detail to the end, and has a final database and a GDS, without an ECO. Its final stage removes the
 grid's M6 straps over the slices (run 28). Its whole sign-off run on that database, in both modes, had not
-ended when run record 28 was written (nine checks, among them clocks, sdc and ir, were still owed): so
+ended when run record 28 was written (eight checks, among them clocks and sdc, were still owed): so
 far it finds no DRC marker in the windows drawn and one shorted net pair (LVS, a router leftover), and misses on
 setup (-50.2 ps at SS), hold (-8.6 ps at SS) and slew (70 pins at SS). An ECO trial on the same route repaired
 setup to +2.9 ps and hold to +6.0 ps before its detailed route, which was stopped for memory (run record 28).
@@ -32,7 +32,7 @@ setup to +2.9 ps and hold to +6.0 ps before its detailed route, which was stoppe
 | slice starting utilization | 53% | 52.9% | run 01 |
 | SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | run 28, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
-| static IR drop, top | 2.0% of the 3% per rail | not read: run 25's report was lost with its build folder before the figure was copied (open) | run 25 |
+| static IR drop, top | 2.0% of the 3% per rail | VDD passes; VSS 8.9% (62.3 mV) on the unfed north rail of a channel, sign-off (open) | run 28 |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
 | channels between slices | at most 12 um | 10.8 um | run 05 |
 | clock pin slew, slice | 60 ps at TT (sign-off) | 43.9 ps, none over | run 22 |
@@ -61,7 +61,8 @@ slice with its GDS and a whole sign-off run.
 Open, each with its figure in `signoff/pending`: the top's remaining router short, its timing and slews, which the
 ECO has not yet repaired on a routed database, the sign-off items that follow from them, and the checks that
 run 28's whole run had not reported when it was recorded (clocks, sdc, constrained, exceptions, levels, goals,
-ir, routing and the record). The project's own
+routing and the record), and the VSS drop of 8.9% on the north rail of each channel, which the grid leaves without
+via stacks across the column. The project's own
 checks ran on the top's final netlist and parasitics in run 28, each with its bad input: scan shift, the
 four-state run and the target measurements pass, and flat timing fails (-90.2 ps setup on the read-data crossing
 from slice 0 to slice 7, -7.6 ps hold from `req_data` at SS).
