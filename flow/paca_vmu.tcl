@@ -32,6 +32,11 @@ set macro_script flow/scripts/top_macros.tcl
 set pin_script flow/scripts/top_pins.tcl
 set grid_script flow/scripts/top_grid.tcl
 set macro_halo {0.54 0.54}
+# The slice grid's halo (left, bottom, right, top) is the band round a slice in which the core grid makes no
+# connection. At 0.54 um below a slice it fell exactly on the north VSS rail of every channel, which then had no via
+# stack across the column and was fed from the strip only: 8.9% of static drop on VSS in run 28's whole run. The
+# bottom of the halo is therefore half a row pitch, which keeps that rail outside it.
+set grid_halo {0.54 0.27 0.54 0.54}
 set tap_distance 25
 
 # Beside every slice a band of the strip is kept free of cells, so that the request taps can fan in to the west
@@ -83,14 +88,11 @@ set hold_margin 6
 # global route
 set column_adjustment_m7 0.0
 
-# Repair on global-route wires keeps margins for what the detailed route and extraction take away. On run 25's
-# route, setup fell from the 10 ps margin to -32.2 ps at SS on the replay queue's one-hot registers, hold on the
-# req_data paths into the ingress registers fell from +5.9 to -23.7 ps at SS (-22.2 ps at FF), and slews reached
-# 388.7 ps against the 320 ps limit, and flat timing found a hold path inside the top at -6.4 ps at FF, from the
-# issue stage's row registers into the ingress registers' scan inputs (run record 25). The route stage therefore
-# repairs setup to 45 ps, slews to a quarter under the limit, and hold to 15 ps, with the input ports' minimum
-# delay taken 20 ps earlier than the specification's, so that their paths keep 35 ps, in both modes.
-set route_setup_margin 45
-set route_slew_margin 25
+# Hold repair before the global route keeps margins for what the detailed route and extraction take away. On run
+# 25's route, hold on the req_data paths into the ingress registers fell from +5.9 to -23.7 ps at SS (-22.2 ps at
+# FF), and flat timing found a hold path inside the top at -6.4 ps at FF, from the issue stage's row registers
+# into the ingress registers' scan inputs (run record 25). The route stage therefore repairs hold to 15 ps, with
+# the input ports' minimum delay taken 20 ps earlier than the specification's, so that their paths keep 35 ps, in
+# both modes. Its setup and slew repair on global-route wires use the tree stage's margins (top_route.tcl).
 set route_hold_margin 15
 set route_input_hold_margin 20

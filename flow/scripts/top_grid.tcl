@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The M7 columns cross every slice's M6 supply pins.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells vmu_slice -orient R0 \
-  -halo [list {*}$macro_halo {*}$macro_halo]
+  -halo $grid_halo
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

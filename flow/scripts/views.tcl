@@ -48,4 +48,66 @@ set_load 0 [all_outputs]
 # scan_en is released so that the model keeps its arcs for mode shift
 unset_case_analysis [get_ports scan_en]
 
-write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib
+# input slew budget
+# write_timing_model gives every data input a scalar setup and hold, taken at the input slew in force when it is
+# written. Read without their driving cells, the constraints leave that slew at zero, and a view written so is
+# optimistic for every input that the top drives with a slow edge (run record 28: rd_bus[130] needs 191.4 ps of
+# setup at no slew and 218.6 ps at 140 ps). The model is therefore written twice, at no slew and at the slice's
+# input slew budget, and the view keeps the larger figure of each constraint. On this slice setup grows and hold
+# shrinks with the input slew at every pin (at the fast corner by 2 to 27 ps each way), so the view holds setup at
+# the budget and hold at no slew, which bounds both for any slew up to the budget. Every data input carries the
+# budget as its max_transition, so that the top's repair keeps each slice input within it; the supply pins, which
+# the model lists as inputs, carry none.
+set input_slew_budget 150
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set limit_pins [dict create]
+foreach port $data_inputs {
+  dict set limit_pins [get_full_name $port] 1
+}
+set models {}
+foreach slew [list 0 $input_slew_budget] {
+  set_input_transition $slew $data_inputs
+  set file $build/views/${design}_${view}_slew$slew.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $file
+  set channel [open $file]
+  lappend models [split [read $channel] \n]
+  close $channel
+  file delete $file
+}
+lassign $models bare budgeted
+if {[llength $bare] != [llength $budgeted]} {
+  error "views: the models at 0 and $input_slew_budget ps differ in length"
+}
+set value {^(\s*values\(")(-?[0-9.eE+-]+)("\);)$}
+set lines {}
+set kind {}
+set merged 0
+set limited 0
+set previous {}
+foreach a $bare b $budgeted {
+  regexp {timing_type : (\w+);} $a -> kind
+  if {$a ne $b} {
+    if {$kind ni {setup_rising hold_rising} || ![regexp $value $a -> - x] || ![regexp $value $b -> - y]} {
+      error "views: the models at 0 and $input_slew_budget ps differ outside a constraint: '$a' against '$b'"
+    }
+    if {$y > $x} {
+      set a $b
+    }
+    incr merged
+  }
+  lappend lines $a
+  if {[regexp {^(\s*)direction : input;$} $a -> indent] && [regexp {^\s*pin\("([^"]+)"\) \{$} $previous -> pin]
+      && [dict exists $limit_pins $pin]} {
+    lappend lines "${indent}max_transition : $input_slew_budget;"
+    incr limited
+  }
+  set previous $a
+}
+if {$limited != [llength $data_inputs]} {
+  error "views: $limited input pins limited, [llength $data_inputs] data inputs"
+}
+set channel [open $build/views/${design}_$view.lib w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts "views: $view written at an input slew of 0 and $input_slew_budget ps, $merged constraint values merged,\
+  $limited input pins limited to $input_slew_budget ps"
