@@ -15,7 +15,8 @@ cycle rules that the reference model and the RTL both follow, the physical plan 
 The RTL is frozen at commit 661626f, the last change to the RTL: every bench run passes, the benches catch every
 mutant that sign-off draws, line and branch coverage are complete at both levels, no design review row is open, and
 the top's remaining timing misses (run record 28) lie in its route, its repeaters and its clock tree, and in the
-slice views' setup taken at no input slew, which an ECO and the views can address. A later RTL change needs a
+slice views' setup taken at no input slew, which an ECO and the views can address (the views now bound it, run
+record 30). A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
 Levels and units
@@ -755,3 +756,9 @@ it runs over the full height of the strip. The slice's own part of those paths l
 slice's views the placed request bus meets the slice's input paths with 45.9 to 75.0 ps to spare (runs 14 and
 16). The budgets of ``lane_*`` and ``rd_bus`` are still to be moved toward these figures before the slice is
 signed off, and flat timing across the levels judges the sum. The budgets are handed over with the design in these constraints.
+
+Every data input of the slice also has an input slew budget of 150 ps. The slice's timing views give each input a
+single setup and hold figure, which hold for any slew at the pin from none to that budget (setup taken at the
+budget, hold at no slew), and they carry the budget as the pin's slew limit, so that the top's repair keeps every
+slice input within it (run record 30). Before, the views took both at no slew, and were up to 27 ps optimistic in
+setup for a slow edge at the pin (run record 28).

@@ -268,3 +268,23 @@ taps.
      - 0
      - 0 (410 windows); LVS 1 shorted pair; IR VSS 8.9%
      - 77,366
+   * - `29 <29_top_whole_signoff.rst>`_
+     - ``paca_vmu``
+     - whole sign-off run on run 28's database, ten cores; its last timing audit had not ended when the session's
+       work was committed (clocks, sdc, constrained, exceptions, levels, goals, routing and the record unreported)
+     - -50.2 (sign-off, extracted)
+     - -12,880
+     - -8.6 (SS), -6.1 (FF), sign-off
+     - 0
+     - 0 (410 windows); LVS 1 shorted pair; IR VSS 8.9%
+     - 77,366
+   * - `30 <30_top_slew_budget.rst>`_
+     - ``paca_vmu``
+     - rebuild from synthesis with the views' 150 ps input slew budget, the channels' north VSS rails stacked and
+       the decap fill; global route; detailed route stopped half way through its first iteration
+     - +0.4 (global-route wires)
+     - 0
+     - +16.0 (SS), +7.3 (FF), global-route wires
+     - 0
+     - not routed
+     - 77,426 (after the tree)

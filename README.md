@@ -10,13 +10,20 @@ slice, `vmu_slice`, each holding four SRAMs.
 ![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
 The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26) is routed to a GDS and passes
-its whole sign-off run in both modes: SIGNOFF PASS. The top (runs 27 and 28) is built on that slice's views, is
-routed in detail to the end, and has a final database and a GDS, without an ECO. Its final stage removes the
-grid's M6 straps over the slices (run 28). Its whole sign-off run on that database, in both modes, had not
-ended when run record 28 was written (eight checks, among them clocks and sdc, were still owed): so
-far it finds no DRC marker in the windows drawn and one shorted net pair (LVS, a router leftover), and misses on
-setup (-50.2 ps at SS), hold (-8.6 ps at SS) and slew (70 pins at SS). An ECO trial on the same route repaired
-setup to +2.9 ps and hold to +6.0 ps before its detailed route, which was stopped for memory (run record 28).
+its whole sign-off run in both modes: SIGNOFF PASS. The top (runs 27 to 29) is built on that slice's views, is
+routed in detail to the end, and has a final database and a GDS, without an ECO. No whole sign-off run of the top
+has reached its end: its final database holds 4.1 million filler cells and weighs 1.1 GB, the sign-off command
+sizes its memory by the database and ran its OpenROAD steps one at a time, and run 29 had not reported clocks,
+sdc, constrained, exceptions, levels, goals, routing or the record after four hours (run record 29). What the
+whole runs have reported: no DRC marker in the windows drawn, one shorted net pair (LVS, a router leftover), and
+misses on setup (-50.2 ps at SS), hold (-8.6 ps at SS), slew (70 pins at SS) and the VSS drop (8.9%).
+
+The top is being rebuilt from synthesis (run 30) with the fixes that run 28's findings call for: the slice views
+bound setup over a 150 ps input slew budget and give every slice input that limit, the north VSS rail of every
+channel gets its via stacks across the column, and the final stage fills the rows with the platform's decap cells
+before its fillers, which on run 27's route gives a 283 MB database instead of 1.1 GB. Run 30 reached the global
+route with no overflow and +0.4 ps of setup at SS on global-route wires; its detailed route was stopped in its first
+iteration when the session's work was committed, and it has no final database yet.
 
 ## Targets and results
 
@@ -24,15 +31,15 @@ setup to +2.9 ps and hold to +6.0 ps before its detailed route, which was stoppe
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
 | hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route | run 28 |
-| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open) | runs 27 and 28 |
-| hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | run 28 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route; rebuild +0.4 ps at global route | runs 28 and 29; run 30 |
+| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open) | runs 27 to 29 |
+| hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | runs 28 and 29 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
 | SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | run 28, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
-| static IR drop, top | 2.0% of the 3% per rail | VDD passes; VSS 8.9% (62.3 mV) on the unfed north rail of a channel, sign-off (open) | run 28 |
+| static IR drop, top | 2.0% of the 3% per rail | VDD passes; VSS 8.9% (62.3 mV) on the unfed north rail of a channel, sign-off (open); the rebuild gives those rails 9 via stacks each, not yet analysed | runs 28 and 29; run 30 |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
 | channels between slices | at most 12 um | 10.8 um | run 05 |
 | clock pin slew, slice | 60 ps at TT (sign-off) | 43.9 ps, none over | run 22 |
@@ -59,25 +66,26 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 slice with its GDS and a whole sign-off run.
 
 Open, each with its figure in `signoff/pending`: the top's remaining router short, its timing and slews, which the
-ECO has not yet repaired on a routed database, the sign-off items that follow from them, and the checks that
-run 28's whole run had not reported when it was recorded (clocks, sdc, constrained, exceptions, levels, goals,
-routing and the record), and the VSS drop of 8.9% on the north rail of each channel, which the grid leaves without
-via stacks across the column. The project's own
-checks ran on the top's final netlist and parasitics in run 28, each with its bad input: scan shift, the
-four-state run and the target measurements pass, and flat timing fails (-90.2 ps setup on the read-data crossing
-from slice 0 to slice 7, -7.6 ps hold from `req_data` at SS).
+ECO has not yet repaired on a routed database, the sign-off items that follow from them, the checks that no whole
+run of the top has reported yet (clocks, sdc, constrained, exceptions, levels, goals, routing and the record), and
+the VSS drop of 8.9% on the north rail of each channel, which run 29's database has without via stacks across the
+column. The project's own checks ran on the top's final netlist and parasitics in run 28, each with its bad input:
+scan shift, the four-state run and the target measurements pass, and flat timing fails (-90.2 ps setup on the
+read-data crossing from slice 0 to slice 7, -7.6 ps hold from `req_data` at SS).
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
 design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
 the ECO's repair brought to +2.9 ps setup before its route. The read-data crossing that flat timing reads at -90.2
 ps runs through the top's repeaters with 244 to 286 ps of slew, and about 27 ps of the gap to the top's own timing
-comes from the slice views' setup taken at no input slew (run record 28): layout and views, not the RTL. Any later
+comes from the slice views' setup taken at no input slew (run record 28; the views now bound it, run 30): layout
+and views, not the RTL. Any later
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
-`make handoff` collects the hand-off views. The top's detailed router holds 37 to 42 GB at four to eight threads
-(runs 23, 25 and 27); in run 23 it was killed at 49 GB in its fourth iteration. A machine with 48 GB should have
-swap for that stage; runs 25 to 27 ran with swap files, which were not used. The handed-over
+`make handoff` collects the hand-off views. The top's detailed router holds 37 to 42 GB at four to twelve threads
+(runs 23, 25, 27 and 30); in run 23 it was killed at 49 GB in its fourth iteration. A machine with 48 GB should
+have swap for that stage; runs 25 to 27 ran with swap files, which were not used, and run 30's route beside a
+sign-off run put 19 GB into swap. The handed-over
 constraints source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract
 leaves out its M6 obstruction, which the top replaces by routing blockages of its own.
 
@@ -123,16 +131,19 @@ netlist. Other targets:
 | `make targets-slvt`, `make targets-floorplan`, `make targets-clocks` | targets that sign-off does not measure |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes, not their
-dates. Runs use `THREADS=8` by default and repeat exactly at a fixed thread count.
+dates. Runs use `THREADS=8` by default, and the top's detailed route and ECO twelve; runs repeat exactly at a fixed
+thread count.
 
-Time and memory on a 15-core, 48 GB machine (runs 26 to 28): the slice from synthesis to its views takes two
-hours, and its whole sign-off run 13 minutes. The top takes 70 minutes from synthesis to the tree, its global-route
-stage about two hours, and its detailed route 3 h 43 min at eight threads with a peak of 41.7 GB (run 27; the first
-two iterations were slower than at four threads in run 25). Its whole sign-off run (run 28) reached drc after 79
-minutes, lvs after 88 and slack after 138, and its single-threaded timing audits were still running after four
-hours; the ECO's setup repair took about an hour. Give the machine a swap file beside its memory, since the
-out-of-memory killer stopped one route at 49 GB, and do not start the top's detailed route beside the sign-off run,
-which holds about 20 GB.
+Time and memory on a 15-core, 48 GB machine (runs 26 to 30): the slice from synthesis to its views takes two
+hours, and its whole sign-off run 13 minutes. The top takes 73 minutes from synthesis to the tree and its
+global-route stage 84 minutes (run 30); its detailed route took 3 h 43 min at eight threads with a peak of 41.7 GB
+(run 27), and at twelve threads its first iteration reached half way in 27 minutes against 33 (run 30). The
+sign-off command runs one OpenROAD step at a time on a database of 1.1 GB: run 29 reported drc after 2 h 3 min,
+lvs after 2 h 25 min and ir after 2 h 44 min, and its single-threaded timing audit of mode func was
+still running after four hours, with the audit of mode shift (about two hours in run 28) still to come. The final
+stage's decap fill is meant to shrink the database so that those steps can run side by side; no whole run on such a
+database has been made. The ECO's setup repair took about an hour. Give the machine a swap file beside its memory,
+since the out-of-memory killer stopped one route at 49 GB.
 
 ## Documents
 
