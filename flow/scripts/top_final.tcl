@@ -52,17 +52,9 @@ foreach net [$block getNets] {
 }
 
 # filler cells in every row, in every flavour that is read
-# The strip west of the column is mostly empty, and run 28's final database held 4,137,038 fillers of 0.108 and
-# 0.054 um, which made it 1.1 GB against the routed database's 180 MB. The sign-off command sizes its memory by
-# the database and then ran its OpenROAD steps one at a time: its whole run took over six hours (run record 29).
-# The platform's decap cells, 0.216 to 1.188 um wide, fill the long gaps first. They carry M1 only inside their
-# outline, and the top routes no M1 wire (its M1 shapes are the router's vias onto cell pins), so they can stand
-# beside routed cells as the fillers do. Tried on run 27's route (outside the flow), the fill took 462,462 cells,
-# 346,953 of them DECAPx10, check_placement passed, and the database came to 283 MB.
 set fillers {}
 foreach flavour $read_flavours {
-  foreach cell {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} {
+  foreach cell {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} {
     lappend fillers [regsub {_[A-Z]+$} $cell _[dict get $flavour_tags $flavour]]
   }
 }
