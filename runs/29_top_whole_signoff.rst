@@ -43,9 +43,11 @@ Seconds from the start at which each check reported (from the run's log), and th
 The run's OpenROAD steps (the static timing of each mode and corner, grid, ir, routing, the audits) ran one at a
 time, while its other tools ran beside them. The command estimates the memory of each OpenROAD step from the size
 of the routed database, and this one is 1.1 GB, of which about 0.9 GB are 4,137,038 filler cells in the mostly
-empty strip (4,086,728 of them FILLER_ASAP7_75t_L). The final stage now fills with the platform's decap cells
-first: on run 27's route that gives 462,462 fill cells and a 283 MB database (a trial outside the flow, commit
-920a985); no whole run on such a database has been made.
+empty strip (4,086,728 of them FILLER_ASAP7_75t_L). The platform's decap cells would fill those gaps with
+462,462 cells and give a 283 MB database (a trial outside the flow on run 27's route, with check_placement
+passing), but the command's layout guide warns that decap cells added after routing can break spacing to wires,
+and the trial was not checked against the wires. The final stage therefore still fills with fillers only (commit
+920a985 put decaps in and c0544d3 took them out); decaps placed before the detailed route are not made.
 
 What it adds to run 28
 ----------------------

@@ -280,8 +280,8 @@ taps.
      - 77,366
    * - `30 <30_top_slew_budget.rst>`_
      - ``paca_vmu``
-     - rebuild from synthesis with the views' 150 ps input slew budget, the channels' north VSS rails stacked and
-       the decap fill; global route; detailed route stopped half way through its first iteration
+     - rebuild from synthesis with the views' 150 ps input slew budget and the channels' north VSS rails stacked;
+       global route; detailed route stopped half way through its first iteration
      - +0.4 (global-route wires)
      - 0
      - +16.0 (SS), +7.3 (FF), global-route wires

@@ -20,10 +20,12 @@ misses on setup (-50.2 ps at SS), hold (-8.6 ps at SS), slew (70 pins at SS) and
 
 The top is being rebuilt from synthesis (run 30) with the fixes that run 28's findings call for: the slice views
 bound setup over a 150 ps input slew budget and give every slice input that limit, the north VSS rail of every
-channel gets its via stacks across the column, and the final stage fills the rows with the platform's decap cells
-before its fillers, which on run 27's route gives a 283 MB database instead of 1.1 GB. Run 30 reached the global
-route with no overflow and +0.4 ps of setup at SS on global-route wires; its detailed route was stopped in its first
-iteration when the session's work was committed, and it has no final database yet.
+channel gets its via stacks across the column. Run 30 reached the global route with no overflow and +0.4 ps of
+setup at SS on global-route wires; its detailed route was stopped in its first iteration, and it has no final
+database yet. The final database's 4.1 million fillers are still to be cut: the platform's decap cells would fill
+the long gaps with a ninth of the cells (a 283 MB database in a trial on run 27's route), but the sign-off
+command's guide warns that decap cells added after routing can break spacing to wires, so they have to go in
+before the detailed route, which is not made.
 
 ## Targets and results
 
@@ -140,9 +142,8 @@ global-route stage 84 minutes (run 30); its detailed route took 3 h 43 min at ei
 (run 27), and at twelve threads its first iteration reached half way in 27 minutes against 33 (run 30). The
 sign-off command runs one OpenROAD step at a time on a database of 1.1 GB: run 29 reported drc after 2 h 3 min,
 lvs after 2 h 25 min and ir after 2 h 44 min, and its single-threaded timing audit of mode func was
-still running after four hours, with the audit of mode shift (about two hours in run 28) still to come. The final
-stage's decap fill is meant to shrink the database so that those steps can run side by side; no whole run on such a
-database has been made. The ECO's setup repair took about an hour. Give the machine a swap file beside its memory,
+still running after four hours, with the audit of mode shift (about two hours in run 28) still to come. A database
+with fewer fill cells should let those steps run side by side (run record 29). The ECO's setup repair took about an hour. Give the machine a swap file beside its memory,
 since the out-of-memory killer stopped one route at 49 GB.
 
 ## Documents
