@@ -23,8 +23,11 @@ Verdict
                       u_ingress.g_entry[0].data_register[41]/D, 4 endpoints each
     OPEN  lvs         shorts: 1 shorts: net43953 to net51092
     OPEN  ir          drop/VSS: 8.8977 % (at most 2), 62.3 mV at place47117 (356.4, 310.5); VDD passes
-    (not reported when the session's work was committed, 5 h 20 min into the run: clocks, sdc, constrained,
-    exceptions, levels, goals, routing and the record; the run was then in its timing audit of mode shift)
+    FAIL  clocks, sdc, constrained, exceptions   every item passes except the stale pending row of each
+          ("nothing fails under the pending row ...: remove the row"); the rows are removed
+    (not reported when the session's work was committed, 6 h 30 min into the run: levels, goals, routing and the
+    record; the routing check was then re-running the router's checker tile by tile, tile17 in eight steps and
+    tile21 in three so far)
 
 Time
 ----
@@ -37,8 +40,10 @@ Seconds from the start at which each check reported (from the run's log), and th
     crossings 765, placement 3355, power 3755, grid 4934, macros 6829, drc 7400, electrical 7962,
     parasitics 7967, slack 7970, corners 7970, lvs 8696, ir 9847
     timing audit, mode func at SS     15:32 to 17:13 UTC (single-threaded)
-    timing audit, mode shift at SS    from 17:13 UTC (single-threaded)
-    routing, tile steps               tile17 and tile17-1 to -3 ran by 15:17; tile17-4 queued behind the audits
+    timing audit, mode shift at SS    17:13 to 19:02 UTC (single-threaded)
+    exceptions, clocks, constrained, sdc   reported at 22,010 to 22,015 s, after the audits
+    routing, tile steps               tile17 and tile17-1 to -3 by 15:17; tile17-4 to -7 from 18:55; tile21 and
+                                      tile21-1 to -2 from 19:07, about four minutes each
 
 The run's OpenROAD steps (the static timing of each mode and corner, grid, ir, routing, the audits) ran one at a
 time, while its other tools ran beside them. The command estimates the memory of each OpenROAD step from the size
@@ -53,7 +58,10 @@ What it adds to run 28
 ----------------------
 
 The database is run 28's, so every figure that both runs reported is the same to the last digit: electrical,
-slack, lvs and ir. drc and macros pass now that their stale pending rows are gone (run 28 removed them). The IR
+slack, lvs and ir. drc and macros pass now that their stale pending rows are gone (run 28 removed them). clocks,
+sdc, constrained and exceptions, which no whole run of the top had reported before, pass on every item of their
+own; each failed only on its pending row, which said that run 28 had not reported it, and those rows are removed.
+constrained notes that rst_n is timed by set_max_delay alone, with no port budget. The IR
 miss's cause and fix are in run records 28 and 30; the views' input slew, which makes slack at the slice inputs
 optimistic here, is fixed in the views of run 30.
 

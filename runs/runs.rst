@@ -270,8 +270,8 @@ taps.
      - 77,366
    * - `29 <29_top_whole_signoff.rst>`_
      - ``paca_vmu``
-     - whole sign-off run on run 28's database, ten cores; its last timing audit had not ended when the session's
-       work was committed (clocks, sdc, constrained, exceptions, levels, goals, routing and the record unreported)
+     - whole sign-off run on run 28's database, ten cores; clocks, sdc, constrained and exceptions pass for the
+       first time; levels, goals, routing and the record had not reported after 6 h 30 min
      - -50.2 (sign-off, extracted)
      - -12,880
      - -8.6 (SS), -6.1 (FF), sign-off

@@ -13,10 +13,10 @@ The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26
 its whole sign-off run in both modes: SIGNOFF PASS. The top (runs 27 to 29) is built on that slice's views, is
 routed in detail to the end, and has a final database and a GDS, without an ECO. No whole sign-off run of the top
 has reached its end: its final database holds 4.1 million filler cells and weighs 1.1 GB, the sign-off command
-sizes its memory by the database and ran its OpenROAD steps one at a time, and run 29 had not reported clocks,
-sdc, constrained, exceptions, levels, goals, routing or the record after four hours (run record 29). What the
-whole runs have reported: no DRC marker in the windows drawn, one shorted net pair (LVS, a router leftover), and
-misses on setup (-50.2 ps at SS), hold (-8.6 ps at SS), slew (70 pins at SS) and the VSS drop (8.9%).
+sizes its memory by the database and ran its OpenROAD steps one at a time, and run 29 had not reported levels,
+goals, routing or the record after six and a half hours (run record 29). What the whole runs have reported: clocks,
+sdc, constrained and exceptions pass, no DRC marker in the windows drawn, one shorted net pair (LVS, a router
+leftover), and misses on setup (-50.2 ps at SS), hold (-8.6 ps at SS), slew (70 pins at SS) and the VSS drop (8.9%).
 
 The top is being rebuilt from synthesis (run 30) with the fixes that run 28's findings call for: the slice views
 bound setup over a 150 ps input slew budget and give every slice input that limit, the north VSS rail of every
@@ -69,7 +69,7 @@ slice with its GDS and a whole sign-off run.
 
 Open, each with its figure in `signoff/pending`: the top's remaining router short, its timing and slews, which the
 ECO has not yet repaired on a routed database, the sign-off items that follow from them, the checks that no whole
-run of the top has reported yet (clocks, sdc, constrained, exceptions, levels, goals, routing and the record), and
+run of the top has reported yet (levels, goals, routing and the record), and
 the VSS drop of 8.9% on the north rail of each channel, which run 29's database has without via stacks across the
 column. The project's own checks ran on the top's final netlist and parasitics in run 28, each with its bad input:
 scan shift, the four-state run and the target measurements pass, and flat timing fails (-90.2 ps setup on the
@@ -142,7 +142,8 @@ global-route stage 84 minutes (run 30); its detailed route took 3 h 43 min at ei
 (run 27), and at twelve threads its first iteration reached half way in 27 minutes against 33 (run 30). The
 sign-off command runs one OpenROAD step at a time on a database of 1.1 GB: run 29 reported drc after 2 h 3 min,
 lvs after 2 h 25 min and ir after 2 h 44 min, and its single-threaded timing audit of mode func was
-still running after four hours, with the audit of mode shift (about two hours in run 28) still to come. A database
+still running after four hours; it ended 4 h 25 min into the run, the audit of mode shift took 1 h 49 min after it, and
+the routing check's tile steps followed one at a time. A database
 with fewer fill cells should let those steps run side by side (run record 29). The ECO's setup repair took about an hour. Give the machine a swap file beside its memory,
 since the out-of-memory killer stopped one route at 49 GB.
 
