@@ -116,7 +116,7 @@ TOP_FINAL_FROM ?= 5_eco
 
 build/paca_vmu/6_final.stamp: build/paca_vmu/$(TOP_FINAL_FROM).odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_final.tcl \
-	  flow/scripts/top_grid_trim.tcl flow/scripts/top_load.tcl flow/scripts/stage_reports.tcl
+	  flow/scripts/top_grid_trim.tcl flow/scripts/decap_fill.tcl flow/scripts/top_load.tcl flow/scripts/stage_reports.tcl
 
 build/paca_vmu/6_final.odb: build/paca_vmu/6_final.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu FINAL_FROM=$(TOP_FINAL_FROM) $(OPENROAD) -log build/paca_vmu/logs/6_final.log \

@@ -59,6 +59,15 @@ foreach flavour $read_flavours {
   }
 }
 write_verilog $build/6_final.v
+source flow/scripts/decap_fill.tcl
+set decaps {}
+foreach size {10 6 4 2 1} {
+  lappend decaps [[ord::get_db] findMaster DECAPx${size}_ASAP7_75t_R]
+}
+if {[lsearch $decaps NULL] >= 0} {
+  error "final: a decap master is missing"
+}
+puts "final: [fill_decaps $block $decaps 0.216] decap cells placed"
 filler_placement $fillers
 check_placement -verbose
 global_connect
