@@ -288,3 +288,13 @@ taps.
      - 0
      - not routed
      - 77,426 (after the tree)
+   * - `31 <31_top_decap_signoff.rst>`_
+     - ``paca_vmu``
+     - run 27's route with decap cells in the final stage's long empty stretches (633,037 fill cells, a 321 MB
+       database); a whole sign-off run to its end in 3 h 42 min, and the project's checks with their bad inputs
+     - -50.2 (sign-off, extracted)
+     - -12,880
+     - -8.6 (SS), -6.1 (FF), sign-off
+     - 0
+     - 0 (410 windows); routing 2 M6 markers; LVS 1 shorted pair; IR VSS 8.9%
+     - 77,366
