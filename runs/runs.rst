@@ -298,3 +298,13 @@ taps.
      - 0
      - 0 (410 windows); routing 2 M6 markers; LVS 1 shorted pair; IR VSS 8.9%
      - 77,366
+   * - `32 <32_top_rebuild_route.rst>`_
+     - ``paca_vmu``
+     - run 30's rebuild routed in detail (21 iterations, 3 h 44 min at twelve threads, 41.2 GB); final database
+       and GDS without the ECO, with decaps; 520 slice inputs over the views' 150 ps budget before the ECO
+     - -70.2 (extracted, before the ECO)
+     - -9,985
+     - -13.6 (SS), -13.0 (FF), extracted
+     - 0
+     - 8 router markers, M6 at the slices' edges
+     - 78,243

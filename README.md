@@ -10,22 +10,21 @@ slice, `vmu_slice`, each holding four SRAMs.
 ![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
 The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26) is routed to a GDS and passes
-its whole sign-off run in both modes: SIGNOFF PASS. The top (runs 27 to 29) is built on that slice's views, is
-routed in detail to the end, and has a final database and a GDS, without an ECO. No whole sign-off run of the top
-has reached its end: its final database holds 4.1 million filler cells and weighs 1.1 GB, the sign-off command
-sizes its memory by the database and ran its OpenROAD steps one at a time, and run 29 had not reported levels,
-goals, routing or the record after six and a half hours (run record 29). What the whole runs have reported: clocks,
-sdc, constrained and exceptions pass, no DRC marker in the windows drawn, one shorted net pair (LVS, a router
-leftover), and misses on setup (-50.2 ps at SS), hold (-8.6 ps at SS), slew (70 pins at SS) and the VSS drop (8.9%).
+its whole sign-off run in both modes: SIGNOFF PASS. The top (runs 27 to 31) is built on that slice's views, is
+routed in detail to the end, and has a final database and a GDS, without an ECO. Its whole sign-off run in both
+modes reached its end in run 31 (3 h 42 min), once the final stage filled the empty stretches of the rows with
+decap cells and the database shrank from 1.1 GB to 321 MB. It is open on five checks, each listed in
+`signoff/pending`: setup -50.2 ps and hold -8.6 ps at SS, 70 pins over the slew limit at SS, the VSS drop (8.9%),
+and one shorted net pair beside slice 5 that the router left (routing and LVS). Every other check passes: DRC in
+the windows drawn, clocks, constraints, crossings, power, grid, levels and the die-aspect goal among them.
 
-The top is being rebuilt from synthesis (run 30) with the fixes that run 28's findings call for: the slice views
-bound setup over a 150 ps input slew budget and give every slice input that limit, the north VSS rail of every
-channel gets its via stacks across the column. Run 30 reached the global route with no overflow and +0.4 ps of
-setup at SS on global-route wires; its detailed route was stopped in its first iteration, and it has no final
-database yet. The final database's 4.1 million fillers are still to be cut: the platform's decap cells would fill
-the long gaps with a ninth of the cells (a 283 MB database in a trial on run 27's route), but the sign-off
-command's guide warns that decap cells added after routing can break spacing to wires, so they have to go in
-before the detailed route, which is not made.
+The top is being rebuilt from synthesis (runs 30 and 32) with the fixes that run 28's findings call for: the slice
+views bound setup over a 150 ps input slew budget and give every slice input that limit, and the north VSS rail of
+every channel gets its via stacks across the column. Run 30 reached the global route with no overflow and +0.4 ps
+of setup at SS on global-route wires; its detailed route (run 32) ended its 21 iterations at 8 router markers, all
+on M6 at the slices' edges. Extracted, the route reads -70.2 ps of setup and -13.6 ps of hold at SS, and 520 slice
+inputs over the views' 150 ps slew budget (4 at placement). The ECO, whose slew and timing repair runs on those
+extracted wires, had not ended when this was written; no whole sign-off run has read the rebuild.
 
 ## Targets and results
 
@@ -33,16 +32,16 @@ before the detailed route, which is not made.
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
 | hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route; rebuild +0.4 ps at global route | runs 28 and 29; run 30 |
-| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open) | runs 27 to 29 |
-| hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | runs 28 and 29 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route; rebuild +0.4 ps at global route | runs 28, 29 and 31; run 30 |
+| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations, found again by sign-off's routing check; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open); the rebuild's route ends at 8 markers on M6 | runs 27 to 31; run 32 |
+| hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | runs 28, 29 and 31 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
-| SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | run 28, `make targets-slvt` |
+| SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | runs 28 and 31, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
-| static IR drop, top | 2.0% of the 3% per rail | VDD passes; VSS 8.9% (62.3 mV) on the unfed north rail of a channel, sign-off (open); the rebuild gives those rails 9 via stacks each, not yet analysed | runs 28 and 29; run 30 |
-| die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998 | run 05 |
+| static IR drop, top | 2.0% of the 3% per rail | VDD passes; VSS 8.9% (62.3 mV) on the unfed north rail of a channel, sign-off (open); the rebuild gives those rails 9 via stacks each, not yet analysed | runs 28, 29 and 31; run 30 |
+| die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998; sign-off's goal passes | run 05; run 31 |
 | channels between slices | at most 12 um | 10.8 um | run 05 |
 | clock pin slew, slice | 60 ps at TT (sign-off) | 43.9 ps, none over | run 22 |
 | port register skew, slice | 55.6 ps (sign-off) | 45.0 ps at SS | run 22 |
@@ -67,13 +66,13 @@ slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at 
 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
 slice with its GDS and a whole sign-off run.
 
-Open, each with its figure in `signoff/pending`: the top's remaining router short, its timing and slews, which the
-ECO has not yet repaired on a routed database, the sign-off items that follow from them, the checks that no whole
-run of the top has reported yet (levels, goals, routing and the record), and
-the VSS drop of 8.9% on the north rail of each channel, which run 29's database has without via stacks across the
-column. The project's own checks ran on the top's final netlist and parasitics in run 28, each with its bad input:
-scan shift, the four-state run and the target measurements pass, and flat timing fails (-90.2 ps setup on the
-read-data crossing from slice 0 to slice 7, -7.6 ps hold from `req_data` at SS).
+Open, each with its figure in `signoff/pending`: the top's remaining router short (routing and LVS), its setup,
+hold and slews, which the ECO has not yet repaired on a routed database, and the VSS drop of 8.9% on the north
+rail of each channel, which run 27's route has without via stacks across the column. The top's whole sign-off
+run reached its end in run 31 with exactly those misses. The project's own checks ran on the top's final netlist
+and parasitics in runs 28 and 31, each with its bad input: scan shift, the four-state run and the target
+measurements pass, and flat timing fails (-90.2 ps setup on the read-data crossing from slice 0 to slice 7, -7.6
+ps hold from `req_data` at SS).
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
 design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
@@ -136,16 +135,16 @@ netlist. Other targets:
 dates. Runs use `THREADS=8` by default, and the top's detailed route and ECO twelve; runs repeat exactly at a fixed
 thread count.
 
-Time and memory on a 15-core, 48 GB machine (runs 26 to 30): the slice from synthesis to its views takes two
+Time and memory on a 15-core, 48 GB machine (runs 26 to 32): the slice from synthesis to its views takes two
 hours, and its whole sign-off run 13 minutes. The top takes 73 minutes from synthesis to the tree and its
 global-route stage 84 minutes (run 30); its detailed route took 3 h 43 min at eight threads with a peak of 41.7 GB
-(run 27), and at twelve threads its first iteration reached half way in 27 minutes against 33 (run 30). The
-sign-off command runs one OpenROAD step at a time on a database of 1.1 GB: run 29 reported drc after 2 h 3 min,
-lvs after 2 h 25 min and ir after 2 h 44 min, and its single-threaded timing audit of mode func was
-still running after four hours; it ended 4 h 25 min into the run, the audit of mode shift took 1 h 49 min after it, and
-the routing check's tile steps followed one at a time. A database
-with fewer fill cells should let those steps run side by side (run record 29). The ECO's setup repair took about an hour. Give the machine a swap file beside its memory,
-since the out-of-memory killer stopped one route at 49 GB.
+(run 27), and 3 h 44 min at twelve threads with a peak of 41.2 GB while a sign-off run shared the machine (run 32).
+The final stage takes about ten minutes and the GDS five. The top's whole sign-off run takes 3 h 42 min with ten
+cores on a 321 MB final database (run 31); its two timing audits take 1 h 51 min side by side, and the routing
+check's 24 tile steps of three to five minutes then run one at a time. On run 28's 1.1 GB database, filled with
+fillers alone, the command ran its OpenROAD steps one at a time and had not ended after six and a half hours (run
+29). The ECO's setup repair took about an hour. Give the machine a swap file beside its memory, since the
+out-of-memory killer stopped one route at 49 GB.
 
 ## Documents
 
