@@ -629,6 +629,12 @@ is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than 
 the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
 global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
 
+The top's rows are filled after routing. Stretches of a row that are empty over 0.216 um on both sides of them
+take the platform's decap cells, and the margins and every shorter gap take filler cells. The margin keeps the
+decaps' M1 obstructions away from the router's vias on cell pins; the top routes no signal on M1. Much of the
+strip holds no logic, and with filler cells alone the final database held 4,137,038 of them (run record 29); with
+the decaps first it holds 633,037 fill cells (run record 31).
+
 Clock tree
 ~~~~~~~~~~
 
