@@ -48,6 +48,21 @@ At placement only 4 slice inputs were over the budget (run 30): the routed wires
 than the placement estimate. The ECO's repair_design, which runs on the extracted wires with a 5 ps margin, is
 the step meant to mend them.
 
+Three of the nets, read from the final database (a bare ``read_db`` probe, drivers' lower-left corners):
+
+::
+
+    u_slice_0/rd_bus[1986]  net66467  driver place66468 BUFx6f at (60.6, 31.7) um, 6 slice pins
+                                      (slices 0 to 5)
+    u_slice_7/rd_bus[194]   net79015  driver place79016 BUFx4f at (60.1, 77.3) um, 6 slice pins
+                                      (slices 2 to 7)
+    u_slice_0/lane_data[0]  net768    driver wire768 BUFx6f at (58.5, 107.1) um, 1 slice pin
+
+Each is driven by one buffer at the strip's west side, about 175 um west of the column's west edge, with every
+slice pin at the far end of the wire; the placement stage's repair put those buffers there on estimated wires.
+Why the buffers stand so far west, and whether the repair at the global route should add a second buffer on such
+nets, was not examined further.
+
 Final database
 --------------
 
