@@ -59,10 +59,11 @@ Sign-off
     SIGNOFF FAIL paca_vmu (not signed off): 22 passed; failed: levels, goals, record; open: routing, ir, lvs,
           slack, electrical
 
-The three stale rows are removed. Run again without them with ``--only size,bench,levels,goals,record`` and
-its own ``--out``, levels and record pass (goals needs the placement check's die height, which that run left
-out; its figure is the whole run's above). With the rows gone, the whole run's verdict would be SIGNOFF OPEN:
-each of its five misses is on the pending list with its figure.
+The three stale rows are removed. Run again without them, each run with its own ``--out``, ``--only
+size,bench,levels,goals,record`` passes levels and the record (its goals item for die_aspect could not be judged,
+since that run left out the placement check that measures the die), and ``--only placement,bench,goals`` passes
+goals, 3 of 3 items, die_aspect 1.1998. With the rows gone, the whole run's verdict would be SIGNOFF OPEN: each
+of its five misses is on the pending list with its figure. No whole run has shown that line yet.
 
 The routing check finds the two router violations that run 27's detailed route ended with, and nothing else, at
 each of its three tile sizes: the decaps added no marker. The DRC deck passes in the 410 windows it draws, with
