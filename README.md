@@ -16,7 +16,9 @@ modes reached its end in run 31 (3 h 42 min), once the final stage filled the em
 decap cells and the database shrank from 1.1 GB to 321 MB. It is open on five checks, each listed in
 `signoff/pending`: setup -50.2 ps and hold -8.6 ps at SS, 70 pins over the slew limit at SS, the VSS drop (8.9%),
 and one shorted net pair beside slice 5 that the router left (routing and LVS). Every other check passes: DRC in
-the windows drawn, clocks, constraints, crossings, power, grid, levels and the die-aspect goal among them.
+the windows drawn, clocks, constraints, crossings, power and grid among them. levels, goals and the record
+passed on every item and failed there only on stale pending rows, which are removed; runs of those checks alone,
+without the rows, pass them (run record 31).
 
 The top is being rebuilt from synthesis (runs 30 and 32) with the fixes that run 28's findings call for: the slice
 views bound setup over a 150 ps input slew budget and give every slice input that limit, and the north VSS rail of
