@@ -44,3 +44,7 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 1.19
 max = 1.21
+
+[[goal]]
+figure = "die_area_um2"
+max = 200400
