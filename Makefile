@@ -61,7 +61,8 @@ vmu_slice-views: $(SLICE_VIEWS) ;
 # The top places with its own stage script, which also reads the slice models, and takes a first global route.
 build/paca_vmu/3_place.stamp: build/paca_vmu/2_floorplan.odb $(SLICE_VIEWS) FORCE
 	@tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_place.tcl flow/scripts/top_report.tcl \
-	  flow/scripts/top_request_taps.tcl \
+	  flow/scripts/top_rows.tcl flow/scripts/top_request_taps.tcl flow/scripts/top_read_repeaters.tcl \
+	  flow/scripts/top_loop_region.tcl \
 	  $(SLICE_VIEWS)
 
 build/paca_vmu/3_place.odb: build/paca_vmu/3_place.stamp

@@ -73,8 +73,19 @@ if {[file exists $slice_lef]} {
   set strap_m9 {width 1.6 spacing 0.8 pitch 20.16 offset 14.0}
 }
 
+# read-data spine
+# A driver beside each source pin and a repeater in every second channel, all BUFx12f (specification, Derived
+# sizes).
+set spine_cell BUFx12f_ASAP7_75t_L
+set spine_hops 2
+
+# request trunks
+# A driver at mid-height and a repeater on each half, all BUFx12f (specification, Derived sizes).
+set trunk_cell BUFx12f_ASAP7_75t_L
+
 # placement
 set place_density 0.60
+set loop_gap 4.0
 set scan_chains 16
 set stitch_script flow/scripts/top_stitch.tcl
 

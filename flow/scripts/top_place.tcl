@@ -28,10 +28,13 @@ $band setSoft
 
 # The taps stand on their trunks from the start, and stay fixed through global placement so that the request
 # registers are drawn toward the band rather than into the channels beside the slice pins (run 15).
+source flow/scripts/top_rows.tcl
 source flow/scripts/top_request_taps.tcl
 foreach tap $request_taps {
   $tap setPlacementStatus FIRM
 }
+source flow/scripts/top_read_repeaters.tcl
+source flow/scripts/top_loop_region.tcl
 
 # last return stage beside its slice
 # Left to the placer, all four return stages of a slice stood beside the arbitration cluster, up to 250 um from

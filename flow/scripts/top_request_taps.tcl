@@ -31,6 +31,8 @@ if {$count != 1232} {
 }
 
 set request_taps {}
+set trunk_master [$db findMaster $trunk_cell]
+set trunk_cells {}
 set index 0
 foreach entry $pins {
   set name [lindex $entry 0]
@@ -53,7 +55,43 @@ foreach entry $pins {
       [expr {$y - [$tap_master getHeight] / 2}]
     $tap setPlacementStatus PLACED
     lappend request_taps $tap
+    set taps([lindex $slice 0]) $tap
   }
+
+  # The trunk's driver stands at mid-height, and a repeater on each half drives the two slices furthest out.
+  set driver [odb::dbInst_create $block $trunk_master request_driver_$index]
+  set segment [odb::dbNet_create $block request_trunk_$index]
+  foreach number {0 1 2 3 4 5 6 7} {
+    [$taps($number) findITerm A] disconnect
+  }
+  [$driver findITerm A] connect $net
+  [$driver findITerm Y] connect $segment
+  foreach number {2 3 4 5} {
+    [$taps($number) findITerm A] connect $segment
+  }
+  set x [expr {round($trunk * $dbu)}]
+  lappend trunk_wanted(middle) [list $x $driver]
+  foreach {side near far} {north 2 {0 1} south 5 {6 7}} {
+    set repeater [odb::dbInst_create $block $trunk_master request_repeater_${index}_$side]
+    set outer [odb::dbNet_create $block request_trunk_${index}_$side]
+    [$repeater findITerm A] connect $segment
+    [$repeater findITerm Y] connect $outer
+    foreach number $far {
+      [$taps($number) findITerm A] connect $outer
+    }
+    $outer setDoNotTouch 1
+    lappend trunk_wanted($side) [list $x $repeater]
+  }
+  $segment setDoNotTouch 1
   incr index
+}
+
+# The drivers fill the channel between slices 3 and 4, and the repeaters those between slices 1 and 2 and
+# between slices 5 and 6.
+foreach {side north south} {middle 3 4 north 1 2 south 5 6} {
+  set low [[[lindex $slices $south 1] getBBox] yMax]
+  set high [[[lindex $slices $north 1] getBBox] yMin]
+  set depth [place_in_rows $trunk_wanted($side) $low $high [expr {($low + $high) / 2}]]
+  puts "request trunks: [llength $trunk_wanted($side)] $trunk_cell cells between slices $north and $south, $depth rows deep at most"
 }
 puts "request taps: [llength $request_taps] buffers on $count trunks between x [format %.2f [expr {$trunk_band_east - $trunk_band_width}]] and [format %.2f $trunk_band_east] um"
