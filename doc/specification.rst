@@ -624,7 +624,18 @@ beside each slice's pin. The trunks are spread over the band in the pins' north-
 nine. Left to their Steiner trees, all trunks would run along the slices' west edges, where a slice row's 1,282
 pins already need about half of the horizontal tracks. During global placement the band and the channels over the
 column are kept free of other cells, so that the arbitration cluster stands west of the band and the channels
-hold the read-data repeaters. At 53% starting utilization a slice
+hold the read-data repeaters.
+
+Both buses are repeated by the floorplan, not by repair on estimated wires. Each read-data bit has a driver in
+the channel below its source slice, beside the ``rd_local`` pin, and a repeater in every second channel along its
+M7 line, counted from the source in both directions, beside the ``rd_bus`` pin of the slice above that channel.
+Each request trunk has a driver at mid-height, in the channel between slices 3 and 4, which drives the taps of
+slices 2 to 5, and a repeater in the channel between slices 1 and 2 and in the one between slices 5 and 6 for the
+two outermost taps on each side. The cells are placed by pin query before global placement, packed into the
+channel rows nearest their pins, and stay fixed and dont_touch with their nets through the rest of the flow. The
+arbitration loop's registers and the logic on paths between them are bound to a square region west of the trunk
+band at mid-height, 4 um from it, sized from their cell area at the placement density, and that logic takes the
+SLVT flavour before any upsizing. At 53% starting utilization a slice
 is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than the 3,280 bits of both buses. With
 the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
 global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
@@ -682,8 +693,24 @@ Derived sizes
    * - top strip
      - about 241 um wide
      - the die width less the column and its east margin
+   * - read-data driver and repeaters
+     - BUFx12f, 2,048 drivers and 4,608 repeaters
+     - slice 0 to slice 7 in 193 ps at SS with slews of at most 62 ps, against the column's share of 280 ps and
+       the inputs' 150 ps. A repeater in every channel takes 232 ps, and one in every third channel leaves slews of
+       115 ps. With the wires' capacitance 50% higher the chosen spacing takes 231 ps with 83 ps slews.
+   * - request trunk driver and repeaters
+     - BUFx12f, 1,232 drivers and 2,464 repeaters
+     - 117 ps from the driver to the outermost tap with the trunk on M5, 96 ps on M7, with slews of at most 94 ps
+   * - arbitration loop region
+     - a 64 um square
+     - 2,043 registers and 18,285 logic cells, 2,461 um2 after synthesis, at the placement density of 0.60
 
 The die, channels and strip are set by the first top floorplan and recorded in its run record.
+
+The line figures come from the repeated-line model (``flow/scripts/repeater_line.py``), which times each line in
+OpenSTA at SS with the kit's LVT Liberty and the 5% late derate, with M7 at 12.5 ohm and 0.147 fF per um and M5 at
+19.3 ohm and 0.172 fF per um (the platform's estimates for those layers), 80 ohm for each via stack and 0.5 fF at
+each slice pin. Each request tap and slice input is loaded by a BUFx2.
 
 Budgets
 ~~~~~~~
