@@ -632,7 +632,8 @@ M7 line, counted from the source in both directions, beside the ``rd_bus`` pin o
 Each request trunk has a driver at mid-height, in the channel between slices 3 and 4, which drives the taps of
 slices 2 to 5, and a repeater in the channel between slices 1 and 2 and in the one between slices 5 and 6 for the
 two outermost taps on each side. The cells are placed by pin query before global placement, packed into the
-channel rows nearest their pins, and stay fixed and dont_touch with their nets through the rest of the flow. The
+channel rows nearest their pins, and stay fixed through the rest of the flow, with the nets that they drive
+marked dont_touch. The
 arbitration loop's registers and the logic on paths between them are bound to a square region west of the trunk
 band at mid-height, 4 um from it, sized from their cell area at the placement density, and that logic takes the
 SLVT flavour before any upsizing. At 53% starting utilization a slice

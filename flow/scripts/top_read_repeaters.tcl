@@ -3,7 +3,7 @@
 # line, each in the channel below the slice whose rd_bus pin it stands beside, so that the slice 0 to slice 7
 # crossing is set by the floorplan and not by repair on estimated wires (run 32 had one weak buffer 175 um west
 # of the column on such nets). Sizes and spacing are derived in the specification (Derived sizes). The cells
-# and their nets are fixed and marked dont_touch, so that no later repair rebuffers the spine.
+# are fixed and their nets dont_touch, so that no later repair rebuffers the spine.
 set spine_master [$db findMaster $spine_cell]
 set spine_cells {}
 set spine_nets {}

@@ -1,6 +1,6 @@
 # Places cells, given as {x inst} with x in database units, in the rows that lie wholly between low and high,
 # each as close to its x as the cells already placed there allow, trying the rows from the one nearest start.
-# The cells end up fixed and dont_touch. Returns the number of rows that the deepest cell needed.
+# The cells end up fixed. Returns the number of rows that the deepest cell needed.
 proc place_in_rows {wanted low high start} {
   global block
   set rows {}
@@ -54,7 +54,6 @@ proc place_in_rows {wanted low high start} {
       $cell setOrient [$row getOrient]
       $cell setLocation $left $y
       $cell setPlacementStatus FIRM
-      $cell setDoNotTouch 1
       lappend used($y) [list $left $right]
       set placed 1
       set deepest [expr {max($deepest, $depth)}]
