@@ -101,7 +101,7 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
-	  flow/scripts/top_eco.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
+	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
 	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl flow/scripts/stage_reports.tcl \
 	  $(TOP_VIEWS)
 

@@ -10,5 +10,18 @@ foreach corner {slow fast} {
 }
 
 source flow/scripts/eco_repair.tcl
+set before [start_eco_repair $block $clock_pin_slew]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+
+puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt $hold_margin] leftover hold endpoints buffered"
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+reroute_changed_nets $block $before $reports/5_eco_congestion.rpt
+detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+global_connect
 
 write_db $build/5_eco.odb

@@ -1,3 +1,6 @@
+source flow/scripts/clock_leaves.tcl
+source flow/scripts/hold_leftovers.tcl
+
 proc placement_state {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -8,53 +11,47 @@ proc placement_state {} {
 
 # repair on extracted wires
 # Only cells that the repair adds, resizes or moves lose their wires, and the router then reroutes their nets.
-set before [placement_state]
-global_route -start_incremental
+# The placement before the repair is returned for reroute_changed_nets.
+proc start_eco_repair {block clock_pin_slew} {
+  set before [placement_state]
+  global_route -start_incremental
 
-# The clock pins' slew on extracted wires came out well above the placement estimate that the clock tree stage
-# repairs against (slice run 08), so the leaf buffers are repaired again here. The incremental route left the new
-# leaf nets unrouted as clock nets, so they stay signal nets.
-source flow/scripts/clock_leaves.tcl
-puts "eco: [repair_clock_pin_slew $clock_pin_slew 0] leaf buffers"
-foreach net [$block getNets] {
-  if {[string match clock_leaf_* [$net getName]] && [$net getWire] eq "NULL"} {
-    $net setSigType SIGNAL
-  }
-}
-
-# A margin keeps the slews that later repairs add to under Liberty's limit, which one slice pin missed by
-# 0.2 ps (run 21).
-repair_design -slew_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-
-source flow/scripts/hold_leftovers.tcl
-puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt $hold_margin] leftover hold endpoints buffered"
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement -verbose
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+  # The clock pins' slew on extracted wires came out well above the placement estimate that the clock tree stage
+  # repairs against (slice run 08), so the leaf buffers are repaired again here. The incremental route left the
+  # new leaf nets unrouted as clock nets, so they stay signal nets.
+  puts "eco: [repair_clock_pin_slew $clock_pin_slew 0] leaf buffers"
+  foreach net [$block getNets] {
+    if {[string match clock_leaf_* [$net getName]] && [$net getWire] eq "NULL"} {
+      $net setSigType SIGNAL
     }
   }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-global_connect
 
+  # A margin keeps the slews that later repairs add to under Liberty's limit, which one slice pin missed by
+  # 0.2 ps (run 21).
+  repair_design -slew_margin 5
+  return $before
+}
+
+# reroute of changed cells
+proc reroute_changed_nets {block before congestion_report} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed] nets rerouted"
+  global_route -end_incremental -congestion_report_file $congestion_report
+}

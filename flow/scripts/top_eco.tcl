@@ -9,45 +9,21 @@ set channel [open $reports/5_eco.txt w]
 report_corner_slack $channel before
 close $channel
 
-proc placement_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
+source flow/scripts/eco_repair.tcl
+set before [start_eco_repair $block $clock_pin_slew]
 
-# repair on extracted wires
-# The top repairs with its own sequence rather than the slice's (eco_repair.tcl). On run 27's route, the
-# slice's sequence spent about 100 minutes in the stage, most in setup repair, without a second progress line:
-# its rebuffer move failed on every high-fanout net of the replay queue (RSZ-0075, and RSZ-0074 'failed to build
-# tree from global routes' when tried alone), since the global route kept with the routed database does not reach
-# every pin of those nets. Without buffer moves, a trial on the same database took WNS from -50.2 to -27.8 ps in 30
-# iterations, at about 20 s an iteration, and then stopped on the same error from another move (run record 28).
-# The setup repair is therefore limited to sizing, VT swap and pin swap, which need no tree from the global
-# route. Should it still stop on an error, the stage says so in its log and goes on with the moves made until
-# then. On run 27's route it took about an hour and reached +2.9 ps at SS before the route; the iteration limit
-# below did not bound it there (its progress line counted 1,008 iterations), so the stage's time is not bounded
-# by it.
-# Only cells that the repair adds, resizes or moves lose their wires, and the router then reroutes their nets.
+# setup and hold repair
+# The top's timing repair differs from the slice's. On run 27's route, the slice's sequence spent about 100
+# minutes in the stage, most in setup repair, without a second progress line: its rebuffer move failed on every
+# high-fanout net of the replay queue (RSZ-0075, and RSZ-0074 'failed to build tree from global routes' when
+# tried alone), since the global route kept with the routed database does not reach every pin of those nets.
+# Without buffer moves, a trial on the same database took WNS from -50.2 to -27.8 ps in 30 iterations, at about
+# 20 s an iteration, and then stopped on the same error from another move (run record 28). The setup repair is
+# therefore limited to sizing, VT swap and pin swap, which need no tree from the global route. Should it still
+# stop on an error, the stage says so in its log and goes on with the moves made until then. On run 27's route
+# it took about an hour and reached +2.9 ps at SS before the route; the iteration limit below did not bound it
+# there (its progress line counted 1,008 iterations), so the stage's time is not bounded by it.
 set eco_setup_iterations 100
-set before [placement_state]
-global_route -start_incremental
-
-# The clock pins' slew on extracted wires came out well above the placement estimate that the clock tree stage
-# repairs against (slice run 08), so the leaf buffers are repaired again here. The incremental route left the new
-# leaf nets unrouted as clock nets, so they stay signal nets.
-source flow/scripts/clock_leaves.tcl
-puts "eco: [repair_clock_pin_slew $clock_pin_slew 0] leaf buffers"
-foreach net [$block getNets] {
-  if {[string match clock_leaf_* [$net getName]] && [$net getWire] eq "NULL"} {
-    $net setSigType SIGNAL
-  }
-}
-
-# A margin keeps the slews that later repairs add to under Liberty's limit, which one slice pin missed by
-# 0.2 ps (run 21).
-repair_design -slew_margin 5
 if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -max_iterations $eco_setup_iterations} message]} {
   puts "eco: SETUP REPAIR STOPPED: $message"
@@ -57,7 +33,6 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
   puts "eco: HOLD REPAIR STOPPED: $message"
 }
 
-source flow/scripts/hold_leftovers.tcl
 puts "eco: [buffer_hold_leftovers $reports/5_eco_hold_left.txt $hold_margin] leftover hold endpoints buffered"
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
@@ -67,26 +42,8 @@ set channel [open $reports/5_eco.txt a]
 report_corner_slack $channel repaired
 close $channel
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+reroute_changed_nets $block $before $reports/5_eco_congestion.rpt
+
 # The repaired and globally routed database is kept, so that a stopped detailed route can start again from it.
 write_db $build/5_eco_repaired.odb
 detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
