@@ -16,7 +16,8 @@ build/%/5_eco.stamp: build/%/5_route.odb FORCE
 	  flow/scripts/eco_repair.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl
 
 build/%/6_final.stamp: build/%/5_eco.odb FORCE
-	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/final.tcl flow/scripts/stage_reports.tcl
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/final.tcl flow/scripts/final_cleanup.tcl \
+	  flow/scripts/final_outputs.tcl flow/scripts/stage_reports.tcl
 
 build/%/4_cts.odb: build/%/4_cts.stamp
 	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/4_cts.log flow/scripts/cts.tcl > /dev/null
@@ -116,7 +117,8 @@ TOP_FINAL_FROM ?= 5_eco
 
 build/paca_vmu/6_final.stamp: build/paca_vmu/$(TOP_FINAL_FROM).odb FORCE
 	@$(TOP_BACKEND) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_final.tcl \
-	  flow/scripts/top_grid_trim.tcl flow/scripts/decap_fill.tcl flow/scripts/top_load.tcl flow/scripts/stage_reports.tcl
+	  flow/scripts/final_cleanup.tcl flow/scripts/final_outputs.tcl flow/scripts/top_grid_trim.tcl \
+	  flow/scripts/decap_fill.tcl flow/scripts/top_load.tcl flow/scripts/stage_reports.tcl
 
 build/paca_vmu/6_final.odb: build/paca_vmu/6_final.stamp
 	$(TOP_BACKEND) LEVEL=paca_vmu FINAL_FROM=$(TOP_FINAL_FROM) $(OPENROAD) -log build/paca_vmu/logs/6_final.log \
