@@ -114,8 +114,9 @@ access. A load lane returns the enabled elements of its word and zero in the oth
 enables set writes the whole word, and a store lane with some of them set writes only the enabled elements (a
 masked store). ``req_data`` of a load is ignored.
 
-A configuration packet carries the matrix in lane 0's ``req_data[39:0]``. Every other field of it, including
-``req_store``, ``req_tag``, ``req_addr`` and ``req_enable``, is ignored, and it causes no response.
+A configuration packet carries the matrix in lane 0's ``req_data[39:0]``, and in the bounded revision also the
+retry bound in lane 0's ``req_data[42:40]``. Every other field of it, including ``req_store``, ``req_tag``,
+``req_addr`` and ``req_enable``, is ignored, and it causes no response.
 
 Every load vector causes exactly one response, in the order in which the loads were accepted, unless a reset
 intervenes. A response raises ``ld_valid`` for one cycle with ``ld_tag`` equal to the load's ``req_tag``. Lane l of
@@ -150,6 +151,53 @@ Configuration register
      - 0
      - configuration packet, lane 0 ``req_data[39:0]``, row r in bits ``8r+7`` to ``8r``
      - ``bank[r] = addr[r] XOR parity(M[r] AND addr[12:5])``, row ``addr[12:5]``
+   * - retry bound N, bounded revision only
+     - 3
+     - 0
+     - configuration packet, lane 0 ``req_data[42:40]``
+     - the retry cycles that the older vector may take before a hold, 0 for no bound
+
+Retry bound (bounded revision)
+------------------------------
+
+The bounded revision holds the younger vector back once the older vector in arbitration has had more than N
+retry cycles (Cycle rules 24 and 25). A retry cycle is one in which the older vector exists and does not retire at
+its closing edge, whatever it lost to. While the hold is in force, ``req_ready`` is low and the younger vector's
+lanes present no requests. The hold ends at the edge at which the older vector retires. With N = 0, the reset
+value, there is no hold and the bounded revision behaves at every port exactly as the base.
+
+The table gives the port timing for an older vector that enters a slot at edge a and has not retired by edge
+a+N+1, with N constant and not zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - a
+     - the older vector enters a slot, and cycle a is its first cycle in arbitration
+   * - a+N+1
+     - ``req_ready`` loads 0, and the younger vector's lanes stop requesting from cycle a+N+1
+   * - a+N+2
+     - first edge at which a transfer is refused because of the hold
+   * - r
+     - the older vector retires, its payload entry is freed and ``req_ready`` loads 1. The younger vector becomes
+       the older one and requests from cycle r
+   * - r+1
+     - first edge at which a transfer can be accepted again
+   * - r+5
+     - ``ld_valid`` with the older vector's tag, if it is a load
+
+``req_ready`` may already be low when the hold starts, because all four payload entries are busy. Both kinds of
+transfer are refused during a hold, and an offer held through it is accepted at edge r+1. The edge by which the
+older vector retires is derived in the specification (Paca-VMU specification, section Retirement under a hold
+(bounded revision)).
+
+A configuration packet is applied while vectors ahead of it may still be in arbitration. If it is applied at edge
+t, the new N governs the hold from cycle t+1 on, for those vectors as well, and the older vector's retry count is
+kept. Writing 0 ends a hold after cycle t, so ``req_ready`` can rise at edge t+1. A reset clears N and the count
+with every other register and ends a hold, and ``req_ready`` then follows the reset sequence of the
+specification.
 
 Requests that meet on one word or resource
 ------------------------------------------
@@ -184,6 +232,11 @@ Requests that meet on one word or resource
      - the lane loses and competes again in the next cycle; this counts as a conflict for latency
    * - two lanes on one bank, different words
      - one lane per cycle, in round-robin order from the bank's pointer
+   * - lanes of a younger load on banks where the older load still has lanes pending, bounded revision
+     - they compete in round-robin order until the older vector has had more than N retry cycles, and from then
+       on wait until it retires
+   * - a configuration packet that writes N while vectors ahead of it are in arbitration, bounded revision
+     - the new N applies to them from the cycle after the packet is applied, with the retry count reached so far
    * - a reset while transfers are in flight
      - every load not yet returned is lost; each lane of an unfinished store holds its old or new word, as the
        specification's section Reset states

@@ -12,6 +12,10 @@ The ports, the configuration register and the outcome of every access that can m
 resource are given in the interface description (Paca-VMU interface). This document gives the organization, the
 cycle rules that the reference model and the RTL both follow, the physical plan and its budgets.
 
+The base ships without a bound on how long the younger vector in arbitration can delay the older one. The next
+stepping, the bounded revision, adds that bound as a functional ECO of the top (section Retry bound (bounded
+revision)). Every rule applies to both steppings unless it is marked as the bounded revision's.
+
 The RTL is frozen at commit 661626f, the last change to the RTL: every bench run passes, the benches catch every
 mutant that sign-off draws, line and branch coverage are complete at both levels, no design review row is open, and
 the top's remaining timing misses (run record 28) lie in its route, its repeaters and its clock tree, and in the
@@ -187,11 +191,13 @@ Ingress and payload entries
 2. An entry is busy from the edge at which it is written until the edge at which its vector retires or its
    configuration packet is applied. At that edge it becomes free, and it can be written again from the next edge.
 3. ``req_ready`` is a register. At every edge it loads 1 when at least one entry is free after that edge, and 0
-   otherwise. The port is this register gated by the synchronized reset and the reset tree (see Reset).
+   otherwise. The port is this register gated by the synchronized reset and the reset tree (see Reset). In the
+   bounded revision it also loads 0 at an edge after which a hold is in force (rule 26).
 4. The head is the oldest busy entry that has neither entered a slot nor been applied. The head can act at edge t
    only if it was written at edge t-1 or earlier.
 5. A configuration packet at the head is applied at edge t. The matrix register loads lane 0's
-   ``req_data[39:0]``, and the entry is freed.
+   ``req_data[39:0]``, and the entry is freed. In the bounded revision the packet also writes the retry bound
+   (rule 27).
 6. A vector at the head enters a slot at edge t if a slot is free after the retirement at edge t (rule 14). Its
    loop state is written from its hash: per lane the bank, a pending bit equal to "enables not all zero", and a
    masked bit equal to "store, and enables neither all zero nor all one". The slot also holds the store bit, the tag,
@@ -213,7 +219,8 @@ Slots and requests
 8. The replay queue holds at most two vectors, the older O and the younger Y. With one vector it is O.
 9. In cycle t each lane presents at most one request. If O holds a pending bit for the lane, the lane requests
    O's bank for that lane. Otherwise, if Y holds a pending bit for the lane, it requests Y's bank, unless the
-   store-order mask removes it. Otherwise the lane requests nothing.
+   store-order mask removes it or, in the bounded revision, a hold is in force (rule 26). Otherwise the lane
+   requests nothing.
 10. Store-order mask. When O or Y is a store vector, a request of Y is removed in cycle t if its bank is the bank
     of any lane that is pending in O at the start of cycle t.
 11. Reservation. A bank that granted a masked store at edge t grants nothing at edge t+1. Requests to it in cycle
@@ -250,6 +257,63 @@ Return
 21. Store vectors retire without a response.
 22. ``ld_tag`` and ``ld_data`` hold their values between responses. ``ld_valid`` is low in every cycle without a
     response. After reset ``ld_tag`` is zero and ``ld_data`` is unspecified until the first response.
+
+Retry bound (bounded revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rules 23 to 27 apply to the bounded revision only. With N = 0 they change nothing, and the bounded revision is
+then cycle-exact to the base at every port.
+
+23. The bounded revision adds two 3-bit registers, the retry bound N and the retry count R. Both are zero after
+    reset, and a reset clears them at the same edges as every other register (section Reset), which also ends a
+    hold.
+24. Cycle t is a retry cycle when O exists in cycle t and does not retire at edge t+1. The cause does not
+    matter. O may lose to its own lanes, to Y's lanes or to a reserved bank, and cycles of a hold count too. At
+    edge t+1, R loads R+1 after a retry cycle, but not above 7, and 0 after any other cycle. R is therefore the
+    number of retry cycles of the vector that is O, and it clears at the edge at which that vector retires.
+25. A hold is in force in cycle t+1 when, in cycle t, N is not zero, R is at least N, and cycle t is a retry
+    cycle. With rule 24 this means that a hold is in force in a cycle exactly when the vector that is O has had
+    more than N retry cycles before it. A hold lasts until the edge at which O retires, unless N is written (rule
+    27) or a reset intervenes.
+26. In every cycle of a hold, no lane presents a request of Y, and the ``req_ready`` register is 0. Transfers of
+    both kinds are refused, because ``req_ready`` does not depend on the transfer offered. Transfers already
+    accepted go on. A configuration packet at the head is applied, and a vector at the head enters a free slot as
+    Y, with its lanes held out like those of any Y.
+27. A configuration packet applied at edge t writes N from lane 0's ``req_data[42:40]`` at that edge. The hold in
+    cycle t was decided with the old N. The hold in cycle t+1 and later is decided with the new N, also for the
+    vectors already in the queue, and R keeps its count. Writing 0 therefore ends a hold after cycle t, and writing
+    a value not above R can start one in cycle t+1.
+
+A hold removes only requests of Y, so every order in the section Ordering holds in the bounded revision as well.
+Cycles that O loses to its own lanes count, so a vector with more than N+1 lanes on one bank raises a hold even
+with no younger vector, and ``req_ready`` is then low for its last cycles in arbitration. N is therefore set above
+the conflicts of the kernels' own access patterns.
+
+Retirement under a hold (bounded revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a hold only O's lanes request. A bank on which O has pending lanes therefore grants one of them in every cycle in
+which it is not reserved, and only O's own masked lanes can reserve it, because a masked lane of Y belongs to a
+store, whose requests the store-order mask keeps off these banks. If a hold is in force from cycle h and N is not
+written, O retires at edge h + L at the latest. L is the largest, over the banks, of k + m + r, where k is the
+number of O's lanes pending on the bank at the start of cycle h, m is the number of those lanes that are masked, and
+r is 1 if the bank is reserved in cycle h and 0 otherwise. For a load or a store without masked lanes, L is the
+largest number of O's lanes pending on one bank, at most 16, and with masked lanes it is at most 32.
+
+A vector that enters a slot as O at edge a, with N constant and not zero, has a hold from cycle a+N+1 if it has
+not retired by edge a+N+1, and therefore retires by edge a+N+17, or a+N+33 with masked lanes. A load's response
+follows its retirement by five edges (rule 20).
+
+Registers of the retry bound (bounded revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold reaches the design only through the next-state logic of two kinds of register that the base already
+has: the lane request selects of the replay queue, which enable Y's requests, and the ``req_ready`` register of
+the ingress. Both load at edge t+1 with the hold decided in cycle t, so the hold adds no logic between these
+registers and the bank requests or the port. The decision is N not zero, R at least N and O valid, all taken from
+registers, ANDed with the inverse of the retire signal at the end of the arbitration loop, which is the one term
+that it adds to the loop. R sits in the replay queue. N loads with the matrix register in the ingress, through its
+clock gate.
 
 Latency
 ~~~~~~~
@@ -292,6 +356,10 @@ Configuration
 The matrix register is 40 bits, written by a configuration packet and zero after reset, which makes the bank the
 low five address bits. It cannot be read back. Lane 0's ``req_data[39:0]`` carries row r of the matrix in bits
 ``8r+7`` to ``8r``, and all other fields of a configuration packet are ignored.
+
+In the bounded revision, lane 0's ``req_data[42:40]`` of every configuration packet also carries the retry bound
+N (rule 27). N is zero after reset, and zero disables the bound. It cannot be read back. The base ignores these
+bits, so a packet written for the bounded revision keeps the base's behaviour on the base.
 
 Reset
 -----
@@ -409,10 +477,10 @@ accepts the last, plus one. The mix below was fixed before any RTL result was se
 
 Addresses are taken modulo 8,192 words. The kind, k, the base and the gather addresses are drawn uniformly by the
 testbench's own pseudo-random generator with a fixed seed. The configuration packet loads matrix rows 0x96, 0x4B,
-0xA5, 0xD2 and 0x69 (rows 0 to 4). Under this matrix every power-of-two stride up to 512 words from a base aligned
-to 16 strides maps the 16 lanes to 16 different banks. The requirement is an average of 0.85 vectors per cycle.
-After the figure is taken, the run stores row 0 on every bank and loads it with every enable pattern on every
-bank. These transfers lie outside the measured window.
+0xA5, 0xD2 and 0x69 (rows 0 to 4), and in the bounded revision N = 0. Under this matrix every power-of-two stride up
+to 512 words from a base aligned to 16 strides maps the 16 lanes to 16 different banks. The requirement is an
+average of 0.85 vectors per cycle. After the figure is taken, the run stores row 0 on every bank and loads it with
+every enable pattern on every bank. These transfers lie outside the measured window.
 
 Protocol models
 ---------------
@@ -539,6 +607,9 @@ patterns. The traffic limit excludes every case that needs three vectors with la
 for example a younger vector whose two lanes win one bank in turn after a reservation left by a third
 vector. Within the limit the older vector never waited more than one edge without progress, and this
 figure does not hold for the design as a whole.
+
+Neither model has the retry bound of the bounded revision (rules 23 to 27). Its rules are checked by the
+reference model and the testbench alone.
 
 Decisions
 ~~~~~~~~~
