@@ -304,6 +304,22 @@ A vector that enters a slot as O at edge a, with N constant and not zero, has a 
 not retired by edge a+N+1, and therefore retires by edge a+N+17, or a+N+33 with masked lanes. A load's response
 follows its retirement by five edges (rule 20).
 
+The starvation run of the bounded revision's testbench (``+test=starvation``) checks these figures. The older load
+has its odd lanes on bank 0 and the younger load its even lanes, so that the round-robin pointer hands bank 0 to
+each in turn. For N = 1, 2 and 4 the run checks from the ports that ``req_ready`` is high in cycle a+N and low from
+cycle a+N+1 until O retires, that a load offered from then on is accepted one edge after that retirement, and that
+O retires by edge h + L. It reads the grants at the slice ports (``grant_valid``, ``grant_lane`` and the granted
+lane's ``lane_row``), where O and Y use rows of their own, and fails on any grant to Y in a cycle of the hold. The
+run then has a packet accepted at edge h write N = 0, so that the hold must end after cycles h and h+1, sends
+random conflicts with N rewritten among them, and resets the block in a hold, after which a 16-lane conflict must
+leave ``req_ready`` high. The reference model fails on its own if O retires after edge h + L in any run.
+
+The bounded revision's testbench is the base testbench with ``eco/testbench.patch`` applied, and ``make -f
+tb/eco.mk eco-base-sim`` runs it on the base RTL in a patched copy. There the twelve base runs pass with N = 0, each
+with the same transfers, responses and cycle count as on the base testbench (the workload at 0.8532 vectors per
+cycle), and the starvation run fails in its first hold. With N = 1, ``req_ready`` is high in cycle h, the offered
+load is accepted at edge h+1 and a younger lane is granted on bank 0 at edge h+2.
+
 Registers of the retry bound (bounded revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -359,7 +375,10 @@ low five address bits. It cannot be read back. Lane 0's ``req_data[39:0]`` carri
 
 In the bounded revision, lane 0's ``req_data[42:40]`` of every configuration packet also carries the retry bound
 N (rule 27). N is zero after reset, and zero disables the bound. It cannot be read back. The base ignores these
-bits, so a packet written for the bounded revision keeps the base's behaviour on the base.
+bits, so a packet written for the bounded revision keeps the base's behaviour on the base. The converse does not
+hold. A packet that leaves random values in these bits, which the base allows, sets a bound on the bounded
+revision, and the base testbench sends such packets. The bounded revision's testbench therefore writes N in every
+packet, and writes zero except where a run sets a bound.
 
 Reset
 -----
