@@ -233,8 +233,8 @@ Requests that meet on one word or resource
    * - two lanes on one bank, different words
      - one lane per cycle, in round-robin order from the bank's pointer
    * - lanes of a younger load on banks where the older load still has lanes pending, bounded revision
-     - they compete in round-robin order until the older vector has had more than N retry cycles, and from then
-       on wait until it retires
+     - they compete in round-robin order. With N not zero, once the older vector has had more than N retry
+       cycles, they wait until it retires
    * - a configuration packet that writes N while vectors ahead of it are in arbitration, bounded revision
      - the new N applies to them from the cycle after the packet is applied, with the retry count reached so far
    * - a reset while transfers are in flight
