@@ -308,3 +308,12 @@ taps.
      - 0
      - 8 router markers, M6 at the slices' edges
      - 78,243
+   * - `36 <36_slice_signoff_locked_outline.rst>`_
+     - ``vmu_slice``
+     - run 26's routed slice, whole sign-off run on the locked outline: SIGNOFF PASS
+     - +9.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 8,262.8 (die)
