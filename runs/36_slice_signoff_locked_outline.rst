@@ -13,8 +13,8 @@ was signed off again on those limits, so that the top's ``levels`` check reads a
     figures: ... die_area_um2=8262.8 ... setup_slack_ns=0.009637 hold_slack_ns=0.008511 ...
     SIGNOFF PASS vmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run took 32 minutes with three jobs, beside other work. Every figure equals run 22's, and the record left
-``runs/signoff.csv`` unchanged.
+The run took 32 minutes with three jobs, beside other work. Every figure equals the slice figures already
+recorded in ``runs/signoff.csv``, which the record left unchanged.
 
 .. list-table::
    :header-rows: 1
