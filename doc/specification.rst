@@ -724,9 +724,10 @@ slices 2 to 5, and a repeater in the channel between slices 1 and 2 and in the o
 two outermost taps on each side. The cells are placed by pin query before global placement, packed into the
 channel rows nearest their pins, and stay fixed through the rest of the flow, with the nets that they drive
 marked dont_touch. The
-arbitration loop's registers and the logic on paths between them are bound to a square region west of the trunk
-band at mid-height, 4 um from it, sized from their cell area at the placement density, and that logic takes the
-SLVT flavour before any upsizing. At 53% starting utilization a slice
+arbitration loop's registers and the logic on paths between them are bound to a square sized from their cell
+area at the placement density. After a first global placement the registers are moved into that square about
+their median position, keeping their order in x and in y, and stay fixed while a second, incremental placement
+draws the logic in after them. The loop's logic takes the SLVT flavour before any upsizing. At 53% starting utilization a slice
 is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than the 3,280 bits of both buses. With
 the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
 global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
@@ -792,7 +793,7 @@ Derived sizes
    * - request trunk driver and repeaters
      - BUFx12f, 1,232 drivers and 2,464 repeaters
      - 117 ps from the driver to the outermost tap with the trunk on M5, 96 ps on M7, with slews of at most 94 ps
-   * - arbitration loop region
+   * - arbitration loop bound
      - a 64 um square
      - 2,043 registers and 18,285 logic cells, 2,461 um2 after synthesis, at the placement density of 0.60
 

@@ -85,7 +85,6 @@ set trunk_cell BUFx12f_ASAP7_75t_L
 
 # placement
 set place_density 0.60
-set loop_gap 4.0
 set scan_chains 16
 set stitch_script flow/scripts/top_stitch.tcl
 

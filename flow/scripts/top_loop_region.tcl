@@ -1,8 +1,8 @@
-# arbitration loop region
+# arbitration loop
 # The loop's registers (slots, arbiters, reservations and grants) and the logic on paths from one of them to
-# another are bound to a square west of the trunk band at mid-height, sized from their cell area at the
-# placement density. Left free, the cluster spread over about 120 um (run 31) and its setup paths lost 50 ps
-# from the global route to extraction. Its logic cells take the SLVT flavour before any upsizing.
+# another are sized here for a square at the placement density, which the placement stage binds them to after
+# its first global placement. Left free, the cluster spread over about 120 um (run 31) and its setup paths lost
+# 50 ps from the global route to extraction. Its logic cells take the SLVT flavour before any upsizing.
 set loop_registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -71,14 +71,5 @@ foreach inst [concat $loop_registers $loop_logic] {
   set loop_area [expr {$loop_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 set loop_side [expr {sqrt($loop_area / $place_density)}]
-set loop_east [expr {$trunk_band_east - $trunk_band_width - $loop_gap}]
-set loop_south [expr {($die_height - $loop_side) / 2}]
-set loop_region [odb::dbRegion_create $block arbitration_loop]
-odb::dbBox_create $loop_region [expr {round(($loop_east - $loop_side) * $dbu)}] [expr {round($loop_south * $dbu)}] \
-  [expr {round($loop_east * $dbu)}] [expr {round(($loop_south + $loop_side) * $dbu)}]
-set loop_group [odb::dbGroup_create $loop_region arbitration_loop]
-foreach inst [concat $loop_registers $loop_logic] {
-  $loop_group addInst $inst
-}
-puts [format "arbitration loop: %d registers and %d logic cells (%d to SLVT), %.0f um2 in a %.1f um square" \
+puts [format "arbitration loop: %d registers and %d logic cells (%d to SLVT), %.0f um2 for a %.1f um square" \
   [llength $loop_registers] [llength $loop_logic] $swapped $loop_area $loop_side]

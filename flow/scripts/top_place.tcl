@@ -87,7 +87,37 @@ puts "return stage: [llength $return_cells] cells beside their slices"
 
 # global placement
 global_placement -timing_driven -density $place_density
-foreach cell [concat $request_taps $return_cells] {
+
+# arbitration loop bound
+# OpenROAD's placer left a region's cells where they started (a constant overflow of 1.10 over 600 iterations,
+# with inclusive and exclusive regions alike), so the loop is bound in two passes instead. Its registers are
+# moved into a square about their median position, keeping their order in x and in y, and fixed, and a second,
+# incremental placement draws the loop's logic in after them.
+set xs {}
+set ys {}
+foreach inst $loop_registers {
+  lassign [$inst getLocation] x y
+  lappend xs [list $x $inst]
+  lappend ys [list $y $inst]
+}
+set count [llength $loop_registers]
+set xs [lsort -integer -index 0 $xs]
+set ys [lsort -integer -index 0 $ys]
+set side [expr {round($loop_side * $dbu)}]
+set loop_x0 [expr {[lindex $xs [expr {$count / 2}] 0] - $side / 2}]
+set loop_y0 [expr {[lindex $ys [expr {$count / 2}] 0] - $side / 2}]
+for {set rank 0} {$rank < $count} {incr rank} {
+  set new_x([lindex $xs $rank 1]) [expr {$loop_x0 + round(($rank + 0.5) * $side / $count)}]
+  set new_y([lindex $ys $rank 1]) [expr {$loop_y0 + round(($rank + 0.5) * $side / $count)}]
+}
+foreach inst $loop_registers {
+  $inst setLocation $new_x($inst) $new_y($inst)
+  $inst setPlacementStatus FIRM
+}
+global_placement -incremental -density $place_density
+puts [format "arbitration loop: registers bound to x %.1f to %.1f and y %.1f to %.1f um" [expr {$loop_x0 / double($dbu)}] \
+  [expr {($loop_x0 + $side) / double($dbu)}] [expr {$loop_y0 / double($dbu)}] [expr {($loop_y0 + $side) / double($dbu)}]]
+foreach cell [concat $request_taps $return_cells $loop_registers] {
   $cell setPlacementStatus PLACED
 }
 odb::dbBlockage_destroy $band
