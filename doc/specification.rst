@@ -507,7 +507,9 @@ Protocol models
 The ordering and replay rules are model-checked with two Murphi models, ``model/link.m`` and
 ``model/replay.m``. ``make model`` translates each with rumur, compiles the verifier with ``-O2 -mcx16``,
 runs it on two threads and fails on any error, on a time-out after five minutes and on a search that
-does not end with "No error found". The target runs outside CI and needs the Debian package rumur.
+does not end with "No error found". The target runs outside CI and needs the Debian package rumur. The
+bounded revision's rules are checked with a copy of the replay model (section Bounded replay model), which
+``make model-bounded`` runs under the same rules.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +525,18 @@ does not end with "No error found". The target runs outside CI and needs the Deb
    * - replay
      - 4,086,770
      - 172 s
+     - no error
+   * - replay, bounded, N = 0
+     - 4,086,770
+     - 214 s
+     - no error
+   * - replay, bounded, N = 1
+     - 2,412,868
+     - 121 s
+     - no error
+   * - replay, bounded, N = 2
+     - 2,691,936
+     - 143 s
      - no error
 
 Link model
@@ -614,6 +628,54 @@ after retirement. The link model failed with the port gating by the synchronized
 from the younger vector, with a repeated response, with ``req_ready`` always high, with the matrix loaded one edge
 late and with an older load blocked behind a younger store.
 
+Bounded replay model
+~~~~~~~~~~~~~~~~~~~~
+
+The bounded replay model is a copy of ``model/replay.m`` with ``eco/replay_bounded.patch`` applied, in the
+same way as the bounded revision's testbench is made from the base testbench. The patch adds the retry bound
+N, the retry count R and the hold of rules 23 to 26, with the checks below, and leaves every other line of
+the replay model as it is. A change to the replay model is therefore carried into the copy, and a change
+next to a line that the patch touches stops the build (``patch --fuzz 0``) until the patch is redone, so the
+two models cannot drift apart. ``make model-bounded`` writes N into the copy and runs it with N = 0, 1 and
+2. With N not zero the copy has three payload entries instead of four, because with four the run with N = 1
+took 223 s.
+
+R counts retry cycles up to N and then stays there, where the design counts up to 7. R is read only by the
+comparison with N, which gives the same result for every N up to 7, so with N = 0 the copy reaches exactly
+the base's states. The checker counts the retry cycles of the vector that is O on its own, apart from R, and
+only with N not zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Error when
+   * - hold at the port
+     - the ``req_ready`` register differs from "a payload entry is free and O has had at most N retry
+       cycles" (with N = 0 this is the base's term)
+   * - hold at the requests
+     - a lane presents a request of Y while O has had more than N retry cycles, or does not present one
+       that the base presents while O has had at most N
+   * - retirement under a hold
+     - O has not retired by edge h + L, with L taken at the edge that starts the hold as in the section
+       Retirement under a hold (bounded revision)
+   * - retirement of every vector
+     - O has had more than N+3 retry cycles, or N+6 with masked lanes, that is, it retires after edge
+       a+N+4 or a+N+7 (the three lanes' counterparts of a+N+17 and a+N+33)
+   * - base properties
+     - as in the replay model, unchanged
+
+Every vector becomes O when the vector ahead of it retires, so the last property bounds the wait of every
+vector in the model, and no vector starves.
+
+Each new property was seen to fail once on a broken copy with N = 1. The hold at the port failed with
+``req_ready`` not gated by the hold, and with R not cleared at retirement. The hold at the requests failed
+with Y's requests not removed. The retirement under a hold failed with every store lane reserving its bank (a
+store with three whole-word lanes on one word) and with L counting a masked lane once. The retirement of
+every vector failed with the bound for masked lanes taken as that for whole-word lanes (a store with two
+masked lanes and one whole-word lane on one word, behind the reservation of a masked store). With N = 0, a
+hold decided without the term "N not zero" failed the hold at the port in the first retry cycle.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -627,8 +689,12 @@ for example a younger vector whose two lanes win one bank in turn after a reserv
 vector. Within the limit the older vector never waited more than one edge without progress, and this
 figure does not hold for the design as a whole.
 
-Neither model has the retry bound of the bounded revision (rules 23 to 27). Its rules are checked by the
-reference model and the testbench alone.
+The bounded replay model leaves out what the replay model leaves out. N is a constant of each run, because
+the replay model has no configuration packets, so the writes of N in rule 27, with vectors in flight or in a
+hold, are not modelled. A reset in a hold is not modelled either, because the replay model has no reset.
+These are checked by the reference model and the starvation run of the bounded revision's testbench alone.
+R never counts past N, so its limit of 7 is not reached, and N is checked at 0, 1 and 2 only. The runs with
+N not zero have three payload entries.
 
 Decisions
 ~~~~~~~~~
@@ -684,6 +750,12 @@ metastable case in the testbench's reset run.
 The replay model found no error. With emission moved to seven edges after retirement it still passes,
 and with eight edges a reorder-buffer entry is overwritten before it is read. This agrees with the first
 write to a reused entry at edge t+7 in the section Reorder buffer size.
+
+The bounded replay model found no error with N = 0, 1 and 2. With N = 0 it reached the base's 4,086,770 states
+and fired the same 13,279,334 rules, so that run takes as long as the base's and has the smallest margin to
+the time-out. The bound h + L is reached. With L counting a masked lane once, the check failed on a store with
+two masked lanes and one whole-word lane on one word, which retired at edge h + L, one edge after the
+shortened bound, because a masked grant reserves the bank for the next cycle.
 
 Physical plan
 -------------

@@ -62,11 +62,11 @@ got a gate for each lane (S6 and S7).
 
 ## Status
 
-Closed: the specification, the interface, the design review, the protocol models, the RTL at full size, the
-self-checking testbench with its reference model (all twelve runs pass), a slice-level bench that checks the
-slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at both levels, in CI), mutants (30 of
-30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a routed
-slice with its GDS and a whole sign-off run.
+Closed: the specification, the interface, the design review, the protocol models of both revisions, the RTL at full
+size, the self-checking testbench with its reference model (all twelve runs pass), a slice-level bench that checks
+the slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at both levels, in CI), mutants
+(30 of 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a
+routed slice with its GDS and a whole sign-off run.
 
 Open, each with its figure in `signoff/pending`: the top's remaining router short (routing and LVS), its setup,
 hold and slews, which the ECO has not yet repaired on a routed database, and the VSS drop of 8.9% on the north
@@ -120,6 +120,7 @@ netlist. Other targets:
 |---|---|
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make model` | runs the Murphi protocol models (outside CI) |
+| `make model-bounded` | runs the bounded revision's replay model with N = 0, 1 and 2 (outside CI) |
 | `make vmu_slice-place` | slice through placement, into `build/vmu_slice/` |
 | `make vmu_slice-final` | slice through clock tree, routing, ECO, fill, database, netlist and GDS |
 | `make signoff-vmu_slice` | the whole sign-off run of the slice |
