@@ -109,6 +109,15 @@ build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
 
+# The top's wire estimate against extraction, over the nets of its worst setup paths at SS, on the routed database
+# and its parasitics as they stand. Neither is rebuilt for it, because a rebuild takes hours. The tables are in
+# the log, and WIRE_RC can name other layer values to compare.
+paca_vmu-wire-estimate:
+	$(TOP_BACKEND) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_wire_estimate.log \
+	  flow/scripts/top_wire_estimate.tcl > /dev/null
+
+.PHONY: paca_vmu-wire-estimate
+
 # The final stage starts from the ECO. With TOP_FINAL_FROM=5_route_first or 5_route it starts from the first or
 # second routing session and leaves the ECO out, for a pass through GDS and sign-off when the ECO's time is not there; the
 # stamp then hashes that database instead.

@@ -125,6 +125,7 @@ netlist. Other targets:
 | `make signoff-vmu_slice` | the whole sign-off run of the slice |
 | `make paca_vmu-place` | top through placement, on the slice's views |
 | `make paca_vmu-groute` | the top's global route, with the overflow per layer |
+| `make paca_vmu-wire-estimate` | the top's global-route wire estimate against extraction on its routed database, by net kind and layer |
 | `make paca_vmu-final` | top through clock tree, global route, detailed route, ECO, fill, database, netlist and GDS with the slices merged in |
 | `make signoff` | every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs |
 | `make handoff` | GDS, netlists, SPEF, abstracts, timing models at three corners and constraints of both levels |
