@@ -649,6 +649,57 @@ mean latency at SS matches that of the slices' port registers, the slice pin's l
 The slices' own trees are longer at SS than the top's buffers in proportion, so at FF the top's registers are
 clocked somewhat ahead of the slices' (run record 19). Leaf nets span about 20 um at most.
 
+Wire estimates
+~~~~~~~~~~~~~~
+
+Until extraction, every stage times its wires from an estimate. The placement and clock tree stages take each
+net's Steiner tree at one resistance and capacitance per micron for signal nets and one for clock nets. The route
+stage takes the global route at one value per routing layer, and its clock nets go by their layers as well. The
+slice uses the platform's values, with clock nets at those of M5. The top reads its own after them
+(``flow/scripts/top_layer_rc.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer or nets
+     - Top (ohm/um, fF/um)
+     - Platform (ohm/um, fF/um)
+   * - M2
+     - 39.5, 0.147
+     - 46.2, 0.185
+   * - M3
+     - 40.4, 0.180
+     - 36.3, 0.154
+   * - M4
+     - 23.1, 0.156
+     - 20.3, 0.189
+   * - M5
+     - 23.7, 0.172
+     - 19.3, 0.172
+   * - M6
+     - 22.8, 0.208
+     - 11.9, 0.176
+   * - M7
+     - 13.9, 0.216
+     - 12.5, 0.147
+   * - signal nets, placement
+     - 33.4, 0.188
+     - 32.3, 0.173
+   * - clock nets, placement
+     - 31.4, 0.123
+     - 19.3, 0.172
+
+Each layer's capacitance is the least-squares fit of the extracted capacitance of the nets on the worst 2,000
+setup paths at SS of a routed top (run 32) to their global-route length on each layer. Its resistance is the same
+fit of the extracted resistance, raised by 30%, because at equal totals the delay calculator gives a global-route
+network about a third less wire delay than the extracted network of the same net. The placement values are
+those nets' extracted totals divided by their global-route length, with the same 30% on signal resistance.
+The read-data spine's extracted capacitance per micron is 47% above the platform's on M7, most of it coupling
+to the neighbouring spine bits.
+
+On that route the estimate still reads the worst setup 42 ps better than extraction at SS (-27.8 against -70.2
+ps), more than the route stage's setup margin of 10 ps covers (run record 33).
+
 Derived sizes
 ~~~~~~~~~~~~~
 

@@ -73,6 +73,11 @@ if {[file exists $slice_lef]} {
   set strap_m9 {width 1.6 spacing 0.8 pitch 20.16 offset 14.0}
 }
 
+# wire estimates
+# The top's values are fitted to its own extracted route, because the read-data spine's coupling makes the
+# platform's far too light on M7. The slice keeps the platform's.
+set wire_rc flow/scripts/top_layer_rc.tcl
+
 # placement
 set place_density 0.60
 set scan_chains 16

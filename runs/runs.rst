@@ -308,3 +308,13 @@ taps.
      - 0
      - 8 router markers, M6 at the slices' edges
      - 78,243
+   * - `33 <33_top_wire_estimate.rst>`_
+     - ``paca_vmu``
+     - run 32's route, no stage run: the global-route estimate against extraction over the worst 200 and 2,000
+       setup paths at SS, and the top's own layer values for the estimate
+     - -70.2 (extracted); estimated -1.8 with the platform's values, -27.8 with the top's
+     - -9,985
+     - -13.6 (SS), -13.0 (FF), extracted (run 32)
+     - 0
+     - 8 router markers (run 32)
+     - 78,243

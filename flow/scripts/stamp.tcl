@@ -24,6 +24,9 @@ switch $stage {
 }
 if {$stage ne "synth"} {
   lappend files {*}[lsort [glob constraints/$design.*]]
+  if {[info exists wire_rc]} {
+    lappend files $wire_rc
+  }
 }
 
 set digest [exec sha256sum {*}$files]
