@@ -83,6 +83,11 @@ set spine_hops 2
 # A driver at mid-height and a repeater on each half, all BUFx12f (specification, Derived sizes).
 set trunk_cell BUFx12f_ASAP7_75t_L
 
+# wire estimates
+# The top's values are fitted to its own extracted route, because the read-data spine's coupling makes the
+# platform's far too light on M7. The slice keeps the platform's.
+set wire_rc flow/scripts/top_layer_rc.tcl
+
 # placement
 set place_density 0.60
 set scan_chains 16
