@@ -910,12 +910,12 @@ Derived sizes
      - the die width less the column and its east margin
    * - read-data driver and repeaters
      - BUFx12f, 2,048 drivers and 4,608 repeaters
-     - slice 0 to slice 7 in 193 ps at SS with slews of at most 62 ps, against the column's share of 280 ps and
-       the inputs' 150 ps. A repeater in every channel takes 232 ps, and one in every third channel leaves slews of
-       115 ps. With the wires' capacitance 50% higher the chosen spacing takes 231 ps with 83 ps slews.
+     - slice 0 to slice 7 in 216 ps at SS with slews of at most 74 ps, against the column's share of 280 ps and
+       the inputs' 150 ps. A repeater in every channel takes 255 ps, and one in every third channel leaves slews of
+       136 ps.
    * - request trunk driver and repeaters
      - BUFx12f, 1,232 drivers and 2,464 repeaters
-     - 117 ps from the driver to the outermost tap with the trunk on M5, 96 ps on M7, with slews of at most 94 ps
+     - 115 ps from the driver to the outermost tap with the trunk on M5, 110 ps on M7, with slews of at most 91 ps
    * - arbitration loop bound
      - a 64 um square
      - 2,043 registers and 18,285 logic cells, 2,461 um2 after synthesis, at the placement density of 0.60
@@ -923,8 +923,8 @@ Derived sizes
 The die, channels and strip are set by the first top floorplan and recorded in its run record.
 
 The line figures come from the repeated-line model (``flow/scripts/repeater_line.py``), which times each line in
-OpenSTA at SS with the kit's LVT Liberty and the 5% late derate, with M7 at 12.5 ohm and 0.147 fF per um and M5 at
-19.3 ohm and 0.172 fF per um (the platform's estimates for those layers), 80 ohm for each via stack and 0.5 fF at
+OpenSTA at SS with the kit's LVT Liberty and the 5% late derate, with M7 at 10.7 ohm and 0.216 fF per um and M5 at
+18.2 ohm and 0.172 fF per um (the fit to the extracted route of run record 33), 80 ohm for each via stack and 0.5 fF at
 each slice pin. Each request tap and slice input is loaded by a BUFx2.
 
 Budgets

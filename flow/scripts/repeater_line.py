@@ -11,7 +11,7 @@ LIBRARY = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM/asap7s
 SLICE_PITCH = 60.48
 VIA_STACK = 80.0
 LOAD_CAP = 0.5
-LAYERS = {"M5": (19.30, 0.1716), "M7": (12.53, 0.1470)}
+LAYERS = {"M5": (18.15, 0.1722), "M7": (10.69, 0.2164)}
 
 STA_SCRIPT = """
 read_liberty {library}
