@@ -12,6 +12,7 @@ all: vmu_slice-place paca_vmu-netlist
 -include model/model.mk
 -include flow/backend.mk
 -include checks/*.mk
+include eco/eco.mk
 
 # Stamps hold a hash of each stage's inputs and change only with that content, because a checkout lays its
 # files down with new dates while build/ is kept.

@@ -1,0 +1,65 @@
+include = "signoff/paca_vmu.limits.toml"
+design = "build/bounded/designs/paca_vmu_bounded.json"
+patience = 6
+
+[files]
+synth = "build/bounded/paca_vmu/1_synth.v"
+odb = "build/bounded/paca_vmu/6_final.odb"
+gds = "build/bounded/paca_vmu/6_final.gds"
+
+[frozen]
+start = "build/paca_vmu/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_replay.retry_count*", "u_ingress.retry_bound*"]
+reason = "the retry count and the retry bound are new registers of the bounded revision, the count on a leaf net of the free-running clock beside the replay queue and the bound on a leaf of the matrix register's gated clock"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
+
+[[mode]]
+name = "func"
+sdc = ["build/bounded/constraints/paca_vmu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/bounded/constraints/paca_vmu.shift.sdc"]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/bounded/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "vmu_slice"
+lef = "build/vmu_slice/views/vmu_slice.lef"
+gds = "build/vmu_slice/6_final.gds"
+lib = { slow = "build/vmu_slice/views/vmu_slice_slow.lib", fast = "build/vmu_slice/views/vmu_slice_fast.lib", typical = "build/vmu_slice/views/vmu_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, "vmu_slice/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; each chain runs through the top logic beside its slice into that slice's scan_in pin, which the RTL wires straight to the top's scan_in port, and the slice reads scan_in only with scan_en high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset is asynchronous at the port and passes the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the synchronizer stages are scan flops on a chain, and the reset is held low through the shift"
