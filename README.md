@@ -76,6 +76,15 @@ and parasitics in runs 28 and 31, each with its bad input: scan shift, the four-
 measurements pass, and flat timing fails (-90.2 ps setup on the read-data crossing from slice 0 to slice 7, -7.6
 ps hold from `req_data` at SS).
 
+The bounded revision's RTL change is `eco/rtl.patch`, which `make bounded` applies to a copy of the base in
+`build/bounded/`. It adds the retry count beside the replay queue and the retry bound beside the matrix register,
+each 3 bits, and otherwise changes only the next-state logic of the lane request selects and the `req_ready`
+register. Until its testbench patch exists, the copy runs the base testbench. That testbench fills lane 0's
+`req_data[42:40]` of its configuration packets with random bits, which load N, and its reference model has no
+hold, so the config, random and random_reset runs fail at their first hold and stand in `signoff/pending`. The
+other nine runs pass, the workload at 0.8532 vectors per cycle as on the base. The bounded revision has no layout
+yet.
+
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
 design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
 the ECO's repair brought to +2.9 ps setup before its route. The read-data crossing that flat timing reads at -90.2
@@ -111,7 +120,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff` on both levels for the lock, design, bench, mutants and coverage checks, takes the slice through synthesis,
+It runs `signoff` on both levels for the lock, design, bench, mutants and coverage checks, and for the lock, design
+and bench checks of the bounded revision on its patched copy, takes the slice through synthesis,
 floorplan and placement, checks the placed slice against the floorplan and scan targets (and checks that this check
 fails on a slice with one SRAM turned), and runs `signoff run --early` on the placed slice and on the top's
 netlist. Other targets:
@@ -127,6 +137,9 @@ netlist. Other targets:
 | `make paca_vmu-groute` | the top's global route, with the overflow per layer |
 | `make paca_vmu-final` | top through clock tree, global route, detailed route, ECO, fill, database, netlist and GDS with the slices merged in |
 | `make signoff` | every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs |
+| `make bounded` | the bounded revision's copy in `build/bounded/`: RTL, testbench, designs and constraints with the patches in `eco/` applied |
+| `make bounded-sim` | every bench run on the bounded revision's copy |
+| `make starvation-base` | the testbench patch's starvation run on the base RTL, which passes only when that run fails there |
 | `make handoff` | GDS, netlists, SPEF, abstracts, timing models at three corners and constraints of both levels |
 | `make flat-timing` | flat timing of both levels' final netlists and parasitics, every mode and corner |
 | `make scan-paca_vmu`, `make scan-vmu_slice` | scan shift through every chain of a level's final netlist |
