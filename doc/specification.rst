@@ -304,6 +304,22 @@ A vector that enters a slot as O at edge a, with N constant and not zero, has a 
 not retired by edge a+N+1, and therefore retires by edge a+N+17, or a+N+33 with masked lanes. A load's response
 follows its retirement by five edges (rule 20).
 
+The starvation run of the bounded revision's testbench (``+test=starvation``) checks these figures. The older load
+has its odd lanes on bank 0 and the younger load its even lanes, so that the round-robin pointer hands bank 0 to
+each in turn. For N = 1, 2 and 4 the run checks from the ports that ``req_ready`` is high in cycle a+N and low from
+cycle a+N+1 until O retires, that a load offered from then on is accepted one edge after that retirement, and that
+O retires by edge h + L. It reads the grants at the slice ports (``grant_valid``, ``grant_lane`` and the granted
+lane's ``lane_row``), where O and Y use rows of their own, and fails on any grant to Y in a cycle of the hold. The
+run then has a packet accepted at edge h write N = 0, so that the hold must end after cycles h and h+1, sends
+random conflicts with N rewritten among them, and resets the block in a hold, after which a 16-lane conflict must
+leave ``req_ready`` high. The reference model fails on its own if O retires after edge h + L in any run.
+
+The bounded revision's testbench is the base testbench with ``eco/testbench.patch`` applied, and ``make -f
+tb/eco.mk eco-base-sim`` runs it on the base RTL in a patched copy. There the twelve base runs pass with N = 0, each
+with the same transfers, responses and cycle count as on the base testbench (the workload at 0.8532 vectors per
+cycle), and the starvation run fails in its first hold. With N = 1, ``req_ready`` is high in cycle h, the offered
+load is accepted at edge h+1 and a younger lane is granted on bank 0 at edge h+2.
+
 Registers of the retry bound (bounded revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -359,7 +375,10 @@ low five address bits. It cannot be read back. Lane 0's ``req_data[39:0]`` carri
 
 In the bounded revision, lane 0's ``req_data[42:40]`` of every configuration packet also carries the retry bound
 N (rule 27). N is zero after reset, and zero disables the bound. It cannot be read back. The base ignores these
-bits, so a packet written for the bounded revision keeps the base's behaviour on the base.
+bits, so a packet written for the bounded revision keeps the base's behaviour on the base. The converse does not
+hold. A packet that leaves random values in these bits, which the base allows, sets a bound on the bounded
+revision, and the base testbench sends such packets. The bounded revision's testbench therefore writes N in every
+packet, and writes zero except where a run sets a bound.
 
 Reset
 -----
@@ -488,7 +507,9 @@ Protocol models
 The ordering and replay rules are model-checked with two Murphi models, ``model/link.m`` and
 ``model/replay.m``. ``make model`` translates each with rumur, compiles the verifier with ``-O2 -mcx16``,
 runs it on two threads and fails on any error, on a time-out after five minutes and on a search that
-does not end with "No error found". The target runs outside CI and needs the Debian package rumur.
+does not end with "No error found". The target runs outside CI and needs the Debian package rumur. The
+bounded revision's rules are checked with a copy of the replay model (section Bounded replay model), which
+``make model-bounded`` runs under the same rules.
 
 .. list-table::
    :header-rows: 1
@@ -504,6 +525,18 @@ does not end with "No error found". The target runs outside CI and needs the Deb
    * - replay
      - 4,086,770
      - 172 s
+     - no error
+   * - replay, bounded, N = 0
+     - 4,086,770
+     - 214 s
+     - no error
+   * - replay, bounded, N = 1
+     - 2,412,868
+     - 121 s
+     - no error
+   * - replay, bounded, N = 2
+     - 2,691,936
+     - 143 s
      - no error
 
 Link model
@@ -595,6 +628,54 @@ after retirement. The link model failed with the port gating by the synchronized
 from the younger vector, with a repeated response, with ``req_ready`` always high, with the matrix loaded one edge
 late and with an older load blocked behind a younger store.
 
+Bounded replay model
+~~~~~~~~~~~~~~~~~~~~
+
+The bounded replay model is a copy of ``model/replay.m`` with ``eco/replay_bounded.patch`` applied, in the
+same way as the bounded revision's testbench is made from the base testbench. The patch adds the retry bound
+N, the retry count R and the hold of rules 23 to 26, with the checks below, and leaves every other line of
+the replay model as it is. A change to the replay model is therefore carried into the copy, and a change
+next to a line that the patch touches stops the build (``patch --fuzz 0``) until the patch is redone, so the
+two models cannot drift apart. ``make model-bounded`` writes N into the copy and runs it with N = 0, 1 and
+2. With N not zero the copy has three payload entries instead of four, because with four the run with N = 1
+took 223 s.
+
+R counts retry cycles up to N and then stays there, where the design counts up to 7. R is read only by the
+comparison with N, which gives the same result for every N up to 7, so with N = 0 the copy reaches exactly
+the base's states. The checker counts the retry cycles of the vector that is O on its own, apart from R, and
+only with N not zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Error when
+   * - hold at the port
+     - the ``req_ready`` register differs from "a payload entry is free and O has had at most N retry
+       cycles" (with N = 0 this is the base's term)
+   * - hold at the requests
+     - a lane presents a request of Y while O has had more than N retry cycles, or does not present one
+       that the base presents while O has had at most N
+   * - retirement under a hold
+     - O has not retired by edge h + L, with L taken at the edge that starts the hold as in the section
+       Retirement under a hold (bounded revision)
+   * - retirement of every vector
+     - O has had more than N+3 retry cycles, or N+6 with masked lanes, that is, it retires after edge
+       a+N+4 or a+N+7 (the three lanes' counterparts of a+N+17 and a+N+33)
+   * - base properties
+     - as in the replay model, unchanged
+
+Every vector becomes O when the vector ahead of it retires, so the last property bounds the wait of every
+vector in the model, and no vector starves.
+
+Each new property was seen to fail once on a broken copy with N = 1. The hold at the port failed with
+``req_ready`` not gated by the hold, and with R not cleared at retirement. The hold at the requests failed
+with Y's requests not removed. The retirement under a hold failed with every store lane reserving its bank (a
+store with three whole-word lanes on one word) and with L counting a masked lane once. The retirement of
+every vector failed with the bound for masked lanes taken as that for whole-word lanes (a store with two
+masked lanes and one whole-word lane on one word, behind the reservation of a masked store). With N = 0, a
+hold decided without the term "N not zero" failed the hold at the port in the first retry cycle.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -608,8 +689,12 @@ for example a younger vector whose two lanes win one bank in turn after a reserv
 vector. Within the limit the older vector never waited more than one edge without progress, and this
 figure does not hold for the design as a whole.
 
-Neither model has the retry bound of the bounded revision (rules 23 to 27). Its rules are checked by the
-reference model and the testbench alone.
+The bounded replay model leaves out what the replay model leaves out. N is a constant of each run, because
+the replay model has no configuration packets, so the writes of N in rule 27, with vectors in flight or in a
+hold, are not modelled. A reset in a hold is not modelled either, because the replay model has no reset.
+These are checked by the reference model and the starvation run of the bounded revision's testbench alone.
+R never counts past N, so its limit of 7 is not reached, and N is checked at 0, 1 and 2 only. The runs with
+N not zero have three payload entries.
 
 Decisions
 ~~~~~~~~~
@@ -666,6 +751,12 @@ The replay model found no error. With emission moved to seven edges after retire
 and with eight edges a reorder-buffer entry is overwritten before it is read. This agrees with the first
 write to a reused entry at edge t+7 in the section Reorder buffer size.
 
+The bounded replay model found no error with N = 0, 1 and 2. With N = 0 it reached the base's 4,086,770 states
+and fired the same 13,279,334 rules, so that run takes as long as the base's and has the smallest margin to
+the time-out. The bound h + L is reached. With L counting a masked lane once, the check failed on a store with
+two masked lanes and one whole-word lane on one word, which retired at edge h + L, one edge after the
+shortened bound, because a masked grant reserves the bank for the next cycle.
+
 Physical plan
 -------------
 
@@ -695,7 +786,20 @@ beside each slice's pin. The trunks are spread over the band in the pins' north-
 nine. Left to their Steiner trees, all trunks would run along the slices' west edges, where a slice row's 1,282
 pins already need about half of the horizontal tracks. During global placement the band and the channels over the
 column are kept free of other cells, so that the arbitration cluster stands west of the band and the channels
-hold the read-data repeaters. At 53% starting utilization a slice
+hold the read-data repeaters.
+
+Both buses are repeated by the floorplan, not by repair on estimated wires. Each read-data bit has a driver in
+the channel below its source slice, beside the ``rd_local`` pin, and a repeater in every second channel along its
+M7 line, counted from the source in both directions, beside the ``rd_bus`` pin of the slice above that channel.
+Each request trunk has a driver at mid-height, in the channel between slices 3 and 4, which drives the taps of
+slices 2 to 5, and a repeater in the channel between slices 1 and 2 and in the one between slices 5 and 6 for the
+two outermost taps on each side. The cells are placed by pin query before global placement, packed into the
+channel rows nearest their pins, and stay fixed through the rest of the flow, with the nets that they drive
+marked dont_touch. The
+arbitration loop's registers and the logic on paths between them are bound to a square sized from their cell
+area at the placement density. After a first global placement the registers are moved into that square about
+their median position, keeping their order in x and in y, and stay fixed while a second, incremental placement
+draws the logic in after them. The loop's logic takes the SLVT flavour before any upsizing. At 53% starting utilization a slice
 is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than the 3,280 bits of both buses. With
 the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
 global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
@@ -753,8 +857,24 @@ Derived sizes
    * - top strip
      - about 241 um wide
      - the die width less the column and its east margin
+   * - read-data driver and repeaters
+     - BUFx12f, 2,048 drivers and 4,608 repeaters
+     - slice 0 to slice 7 in 193 ps at SS with slews of at most 62 ps, against the column's share of 280 ps and
+       the inputs' 150 ps. A repeater in every channel takes 232 ps, and one in every third channel leaves slews of
+       115 ps. With the wires' capacitance 50% higher the chosen spacing takes 231 ps with 83 ps slews.
+   * - request trunk driver and repeaters
+     - BUFx12f, 1,232 drivers and 2,464 repeaters
+     - 117 ps from the driver to the outermost tap with the trunk on M5, 96 ps on M7, with slews of at most 94 ps
+   * - arbitration loop bound
+     - a 64 um square
+     - 2,043 registers and 18,285 logic cells, 2,461 um2 after synthesis, at the placement density of 0.60
 
 The die, channels and strip are set by the first top floorplan and recorded in its run record.
+
+The line figures come from the repeated-line model (``flow/scripts/repeater_line.py``), which times each line in
+OpenSTA at SS with the kit's LVT Liberty and the 5% late derate, with M7 at 12.5 ohm and 0.147 fF per um and M5 at
+19.3 ohm and 0.172 fF per um (the platform's estimates for those layers), 80 ohm for each via stack and 0.5 fF at
+each slice pin. Each request tap and slice input is loaded by a BUFx2.
 
 Budgets
 ~~~~~~~
