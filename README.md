@@ -77,13 +77,14 @@ measurements pass, and flat timing fails (-90.2 ps setup on the read-data crossi
 ps hold from `req_data` at SS).
 
 The bounded revision's RTL change is `eco/rtl.patch`, which `make bounded` applies to a copy of the base in
-`build/bounded/`. It adds the retry count beside the replay queue and the retry bound beside the matrix register,
-each 3 bits, and otherwise changes only the next-state logic of the lane request selects and the `req_ready`
-register. Until its testbench patch exists, the copy runs the base testbench. That testbench fills lane 0's
-`req_data[42:40]` of its configuration packets with random bits, which load N, and its reference model has no
-hold, so the config, random and random_reset runs fail at their first hold and stand in `signoff/pending`. The
-other nine runs pass, the workload at 0.8532 vectors per cycle as on the base. The bounded revision has no layout
-yet.
+`build/bounded/` together with the testbench patch. It adds the retry count beside the replay queue and the retry
+bound beside the matrix register, each 3 bits, and otherwise changes only the next-state logic of the lane request
+selects and the `req_ready` register. All thirteen runs of the patched testbench pass on the copy, the workload at
+0.8532 vectors per cycle as on the base, and the starvation run fails on the base RTL (`make starvation-base`). The
+base testbench alone cannot check the patched RTL, because its configuration packets leave random bits in lane 0's
+`req_data[42:40]`, which load N. Its config, random and random_reset runs then fail at their first hold. Sign-off's
+design check of the bounded revision stays open on the testbench patch, which adds a thirteenth run and reads the
+slices' grant ports inside the design. The bounded revision has no layout yet.
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
 design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
