@@ -151,27 +151,65 @@ FORCE:
 .SECONDARY:
 .PHONY: all ci signoff vmu_slice-views paca_vmu-groute signoff-bench-paca_vmu signoff-bench-vmu_slice check-vmu_slice check-vmu_slice-turned check-paca_vmu check-paca_vmu-turned early-vmu_slice early-paca_vmu FORCE
 
-# Hand-off views for integration: both levels' GDS, netlists, parasitics, abstracts, timing models at slow,
-# typical and fast, and constraints by mode. The top's GDS holds the slices. The slice port budgets are in the
-# specification's section on port budgets.
-HANDOFF := build/handoff
+# Hand-off views for integration, one folder for each revision, with the slices the same in both. The kit has one
+# set of extraction rules for every corner, so each level has one parasitics file for all three.
 HANDOFF_CORNERS := slow typical fast
 
-$(HANDOFF)/paca_vmu.lef: build/paca_vmu/6_final.gds flow/scripts/handoff.tcl
-	VIEW=lef $(OPENROAD) -log build/paca_vmu/logs/handoff_lef.log flow/scripts/handoff.tcl > /dev/null
+# $(1) revision, $(2) folder of its routed top
+define handoff_revision
+HANDOFF_$(1) := $(addprefix build/handoff/$(1)/,paca_vmu.gds paca_vmu.v paca_vmu.spef paca_vmu.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),paca_vmu_$(corner).lib paca_vmu_$(corner)_clock.txt) \
+  vmu_slice.gds vmu_slice.v vmu_slice.spef $(notdir $(SLICE_VIEWS)) $(wildcard constraints/*.sdc) \
+  vmu_slice_budgets.csv)
 
-$(HANDOFF)/paca_vmu_%.lib: build/paca_vmu/6_final.gds flow/scripts/handoff.tcl
-	VIEW=$* $(OPENROAD) -log build/paca_vmu/logs/handoff_$*.log flow/scripts/handoff.tcl > /dev/null
+build/handoff/$(1).stamp: $(2)/6_final.odb $(2)/6_final.spef $(SLICE_VIEWS) FORCE
+	@tclsh flow/scripts/stamp.tcl paca_vmu place $$@ $(2)/6_final.odb $(2)/6_final.spef flow/scripts/handoff.tcl \
+	  $(SLICE_VIEWS)
 
-handoff: $(HANDOFF)/paca_vmu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/paca_vmu_$(corner).lib) $(SLICE_VIEWS)
-	cp build/paca_vmu/6_final.gds $(HANDOFF)/paca_vmu.gds
-	cp build/paca_vmu/6_final.v $(HANDOFF)/paca_vmu.v
-	cp build/paca_vmu/6_final.spef $(HANDOFF)/paca_vmu.spef
-	cp build/vmu_slice/6_final.gds $(HANDOFF)/vmu_slice.gds
-	cp build/vmu_slice/6_final.v $(HANDOFF)/vmu_slice.v
-	cp build/vmu_slice/6_final.spef $(HANDOFF)/vmu_slice.spef
-	cp $(SLICE_VIEWS) $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+build/handoff/$(1)/paca_vmu.lef: build/handoff/$(1).stamp
+	@mkdir -p build/handoff/logs
+	ROUTED=$(2) HANDOFF=$$(@D) VIEW=lef $(OPENROAD) -log build/handoff/logs/$(1)_lef.log flow/scripts/handoff.tcl \
+	  > /dev/null
 
-.PHONY: handoff
+build/handoff/$(1)/paca_vmu_%.lib build/handoff/$(1)/paca_vmu_%_clock.txt: build/handoff/$(1).stamp
+	@mkdir -p build/handoff/logs
+	ROUTED=$(2) HANDOFF=$$(@D) VIEW=$$* $(OPENROAD) -log build/handoff/logs/$(1)_$$*.log flow/scripts/handoff.tcl \
+	  > /dev/null
+
+build/handoff/$(1)/paca_vmu.gds build/handoff/$(1)/paca_vmu.v build/handoff/$(1)/paca_vmu.spef: \
+  build/handoff/$(1)/paca_vmu.%: $(2)/6_final.%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/handoff/$(1)/vmu_slice.gds build/handoff/$(1)/vmu_slice.v build/handoff/$(1)/vmu_slice.spef: \
+  build/handoff/$(1)/vmu_slice.%: build/vmu_slice/6_final.%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix build/handoff/$(1)/,$(notdir $(SLICE_VIEWS))): build/handoff/$(1)/%: build/vmu_slice/views/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix build/handoff/$(1)/,$(wildcard constraints/*.sdc)): build/handoff/$(1)/%: %
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/handoff/$(1)/vmu_slice_budgets.csv: flow/scripts/slice_budgets.tcl $(wildcard constraints/vmu_slice.*)
+	@mkdir -p $$(@D)
+	tclsh flow/scripts/slice_budgets.tcl $$@
+
+handoff-$(1): $$(HANDOFF_$(1)) ;
+endef
+
+$(eval $(call handoff_revision,base,build/paca_vmu))
+$(eval $(call handoff_revision,bounded,build/paca_vmu_bounded))
+
+# The bounded revision's ECO stage writes its routed top, netlist, parasitics and GDS into build/paca_vmu_bounded/.
+# Until that stage is in the flow this rule stops make there, where the generic stage rules would otherwise take
+# the folder for a level of its own and start a synthesis.
+build/paca_vmu_bounded/6_final.odb:
+	@echo "$@: the bounded revision's ECO stage is not in the flow"; exit 1
+
+handoff: handoff-base handoff-bounded ;
+
+.PHONY: handoff handoff-base handoff-bounded

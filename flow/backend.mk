@@ -30,7 +30,7 @@ build/%/5_eco.odb: build/%/5_eco.stamp
 	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
 	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_eco.log flow/scripts/eco.tcl > /dev/null
 
-build/%/6_final.def build/%/6_final.v: build/%/6_final.odb ;
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 
 build/%/6_final.odb: build/%/6_final.stamp
 	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/6_final.log flow/scripts/final.tcl > /dev/null
