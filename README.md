@@ -85,8 +85,10 @@ and views, not the RTL. Any later
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
-`make handoff` collects the hand-off views. The top's detailed router holds 37 to 42 GB at four to twelve threads
-(runs 23, 25, 27 and 30); in run 23 it was killed at 49 GB in its fourth iteration. A machine with 48 GB should
+`make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). It stops at the bounded
+revision, whose routed top comes from an ECO stage that is not in the flow yet. The top's detailed router holds 37
+to 42 GB at four to twelve threads (runs 23, 25, 27 and 30); in run 23 it was killed at 49 GB in its fourth
+iteration. A machine with 48 GB should
 have swap for that stage; runs 25 to 27 ran with swap files, which were not used, and run 30's route beside a
 sign-off run put 19 GB into swap. The handed-over
 constraints source the sign-off tool's `at_mean_arrival` helper (`/opt/signoff/sdc.tcl`), and the slice abstract
@@ -127,7 +129,7 @@ netlist. Other targets:
 | `make paca_vmu-groute` | the top's global route, with the overflow per layer |
 | `make paca_vmu-final` | top through clock tree, global route, detailed route, ECO, fill, database, netlist and GDS with the slices merged in |
 | `make signoff` | every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs |
-| `make handoff` | GDS, netlists, SPEF, abstracts, timing models at three corners and constraints of both levels |
+| `make handoff` | for each revision, GDS, netlists, SPEF, abstracts, timing models at three corners, constraints by mode and the slice port budgets, into `build/handoff/base/` and `build/handoff/bounded/`; `make handoff-base` and `make handoff-bounded` build one each |
 | `make flat-timing` | flat timing of both levels' final netlists and parasitics, every mode and corner |
 | `make scan-paca_vmu`, `make scan-vmu_slice` | scan shift through every chain of a level's final netlist |
 | `make xcheck-paca_vmu`, `make xcheck-vmu_slice` | four-state run in Icarus: no unknown control output after reset |
@@ -153,4 +155,5 @@ out-of-memory killer stopped one route at 49 GB.
 - `doc/specification.rst`: the design, its cycle rules, reset, scan, the workload, floorplan and budgets
 - `doc/interface.rst`: ports, the configuration register and the outcome of requests that meet
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them
+- `doc/integration.rst`: the hand-off views, pins, port budgets, clock, supplies, reset, scan chains and open misses for chip integration
 - `runs/runs.rst`: every run that decided something, with its record
