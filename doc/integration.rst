@@ -64,9 +64,11 @@ at a west pin.
 The abstract obstructs every metal layer from M1 to M9 over the whole outline, the supply straps included, so the
 chip routes no signal over the block.
 
-The constraints source the sign-off tool's helper ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds
-the register whose clock arrival is nearest the mean. Without that helper, ``outside`` can be set to ``-clock clk
--reference_pin`` with the register named in the clock file of the corner.
+The mode files source ``constraints/paca_vmu.sdc`` or ``constraints/vmu_slice.sdc`` by a relative path, so they
+are read from the folder that holds ``constraints/``. They also source the sign-off tool's helper
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds the register whose clock arrival is nearest the mean.
+Without that helper, ``outside`` can be set to ``-clock clk -reference_pin`` with the clock pin named in the clock
+file of the corner that is timed.
 
 ``make handoff-base`` was run on the final database of run 32 (the rebuilt top, without its ECO) and the routed
 slice of run 26, and wrote every file of the base. ``make handoff-bounded`` was not run, since its routed top does not
