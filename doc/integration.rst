@@ -65,7 +65,7 @@ The abstract obstructs every metal layer from M1 to M9 over the whole outline, t
 chip routes no signal over the block.
 
 The mode files source ``constraints/paca_vmu.sdc`` or ``constraints/vmu_slice.sdc`` by a relative path, so they
-are read from the folder that holds ``constraints/``. They also source the sign-off tool's helper
+are read from the folder that holds ``constraints/``. Those two files source the sign-off tool's helper
 ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds the register whose clock arrival is nearest the mean.
 Without that helper, ``outside`` can be set to ``-clock clk -reference_pin`` with the clock pin named in the clock
 file of the corner that is timed.
