@@ -2,9 +2,9 @@ Paca-VMU design review
 ======================
 
 The plan was reviewed against the requirements before design work, by reading, in three directions: ordinary
-operation, limits and mode changes, and budgets. A second reading of the plan followed. Each fault below was shown
-with a concrete failing case and was fixed in the specification before the RTL. Every row names the test or run
-in this repository that covers it.
+operation, limits and mode changes, and budgets. A second reading of the plan followed. Each fault in the first
+table was shown with a concrete failing case and was fixed in the specification before the RTL. Each of its rows
+names the test or run in this repository that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,107 @@ in this repository that covers it.
      - Each entry has a gate for each lane's fields (81 registers) and one for its header fields, all with the
        entry's write enable (specification, Clocks, modes and scan).
      - bench runs unchanged (all twelve pass); top clock tree (run 19)
+
+Bounded revision
+----------------
+
+The retry bound changes the architecture, so it was reviewed again before its ECO. The review read the
+requirements, the specification (sections Cycle rules, Retry bound (bounded revision), Retirement under a hold
+(bounded revision), Registers of the retry bound (bounded revision), Configuration and Reset), the interface
+description, the RTL patch ``eco/rtl.patch`` and the three files that it changes (``paca_vmu.sv``,
+``vmu_ingress.sv`` and ``vmu_replay.sv``). The testbench and its patch, the reference model, the Murphi models,
+the other RTL files and the run records were not read, so that the review rests on the rules and the patch
+alone. The generic synthesis described below compiled ``vmu_arbiter.sv`` and ``vmu_pkg.sv`` without their being
+read. Each case was worked cycle by cycle through rules 1 to 27 and then through the next-state equations of the
+patched RTL. Both faults are in the documents and are open. The RTL follows the cycle rules in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - N = 1. Load V0 enters the empty queue at edge 1 with lanes 0 and 1 on bank 0. Load V1 enters at edge 2 as
+       the younger vector with lanes 2 to 5 on bank 1, and lane 2 is granted at edge 3. V0 retires at edge 3,
+       and V1 becomes the older vector with R = 0. Cycles 3 and 4 are its retry cycles, so the hold is in force
+       in cycle 5 and ``req_ready`` is low in cycle 5 only. The hold table of the interface description counts
+       a from the edge at which the older vector enters a slot, its first cycle in arbitration. For V1 that is
+       edge 2, which puts the hold in cycle 4. The specification states the bounds a+N+17 and a+N+33 only for
+       a vector that enters a slot as O, and gives none for one that was the younger vector first, which is
+       the usual case behind a conflict.
+     - minor
+     - Open. Count a from the edge at which the vector becomes the older one, which is the edge at which it
+       enters an empty queue or the edge at which the vector ahead of it retires. Its cycles as the younger
+       vector do not count. The change is to the hold table of the interface description (section Retry
+       bound (bounded revision)) and to the specification (section Retirement under a hold (bounded
+       revision)). The RTL needs no change.
+     - none yet. A starvation case in which the held vector was the younger one first (V1 above) would cover
+       it. Whether the bench has one was not read.
+   * - B2
+     - N = 2 and a hold in force. A packet applied at edge t writes N = 0. By rule 27 the hold in cycle t was
+       decided with the old N, so ``req_ready`` is low in cycle t and rises at edge t+1. The interface row for
+       a packet that writes N says that the new N applies from the cycle after the packet is applied. With
+       cycle t following edge t, that row puts the end of the hold one cycle early and expects ``req_ready``
+       high in cycle t.
+     - minor
+     - Open. The row states that the new N applies from cycle t+1 when the packet is applied at edge t, as the
+       section Retry bound (bounded revision) of the interface description already does.
+     - none yet. A packet that writes 0 in a hold, with ``req_ready`` checked in cycles t and t+1.
+
+The hold is decided from registers as the section Registers of the retry bound (bounded revision) states.
+``bound_reached`` is N not zero, R at least N and ``old_valid``, all taken from registers (``retry_bound``,
+``retry_count``, ``slot_valid`` and ``age``). ``hold_next`` adds only the inverse of ``retire``. Inside the
+arbitration loop the patch adds one two-input gate after ``retire``, which runs beside the three gates from
+``retire`` through ``enter`` and ``enter_slot`` to ``pending_next``. It also widens the last gate of each
+select register's next state from three inputs to four (its own ``pending_next``, ``age_next``, the other
+slot's ``pending_next`` and ``hold_next``). No logic is added after the select registers or ``req_ready``. The
+loads on ``retire`` grow by the three ``retry_count`` flops, and ``hold_next`` runs to the ``req_ready``
+register in the ingress beside ``retire``. A synthesis of ``vmu_replay`` and its arbiters to generic gates
+(``synth -flatten``, ``abc -g`` and ``ltp -noff``) gave a longest path of 38 nodes on the base and 36 with the
+patch, both ending on a select register. This shows only that the level count did not grow in that mapping. The
+loop's delay in the kit's cells was not measured, because ABC stopped with a segmentation fault in its mapping
+step on the ASAP7 Liberty outside the flow, and it is left to the bounded revision's own timing sign-off.
+
+The following cases were checked without fault.
+
+- With N = 0, ``bound_reached`` is 0, so the select registers and ``req_ready`` take the base's next state in
+  every cycle. R still counts, which no port shows.
+- An older vector that enters the empty queue at edge a and has not retired by edge a+N+1 has R = N in cycle
+  a+N. At edge a+N+1 ``req_ready`` loads 0 and the select registers drop the younger lanes. At the retirement
+  edge r, R loads 0, the freed entry makes ``req_ready`` 1, and the new older vector requests from cycle r. An
+  offer held through the hold is accepted at edge r+1.
+- With N = 7, R stops at 7, and R at least 7 holds only after seven retry cycles, so the hold starts in cycle
+  a+8. A later write of any N then finds R at least N.
+- When the older vector retires at the edge at which the hold would start, ``retire`` masks ``hold_next``.
+  There is no hold, and the younger vector becomes the older one with R = 0.
+- ``retry_bound`` loads at the edge t that applies a packet, so the hold in cycle t follows the old N and the
+  hold in cycle t+1 the new one. R keeps its count, 0 ends the hold after cycle t, and a value not above R
+  starts one in cycle t+1 when cycle t is a retry cycle. This holds for vectors already in the queue.
+- A configuration packet at the head in a hold is applied, because ``apply`` does not wait for a slot. It writes
+  the matrix and N and frees its entry, and ``req_ready`` stays 0.
+- A reset in a hold clears ``retry_count`` with the replay queue and ``retry_bound`` through the matrix gate,
+  whose enable includes the reset, at the tree's edges. ``req_ready`` is 0 in reset, and ``hold_next`` is 0
+  from the first cycle after it, since no slot is valid.
+- With all four payload entries busy when the hold starts, ``req_ready`` is already 0. It stays 0 when a packet
+  frees an entry in the hold and rises at r. With both slots busy, the head vector enters as the younger one
+  at r.
+- A vector that enters as the younger one in a hold takes ``hold_next`` into its select bits at its entry edge,
+  so its lanes are held from its first cycle.
+- In a hold the requests equal the older vector's requests on every bank, so the store-order mask changes
+  nothing, whether the younger vector is a load or a store. Before the hold a masked lane of a younger store
+  cannot be granted on a bank where the older vector is pending, so a reservation in cycle h on such a bank
+  comes from the older vector, as the bound h + L assumes.
+- A store with lanes 0 and 1 masked and lane 2 whole-word on bank 0, with bank 0 reserved in cycle h by its
+  own masked grant, has k = 3, m = 2 and r = 1. Granted masked lanes first, it retires at edge h+6, which is
+  h + L. L cannot exceed 32, because a reservation in cycle h follows a grant that already cleared one of the
+  bank's lanes.
+
+One point was not checked. In a hold a held lane has ``present_request`` high with neither select bit set, a
+state that the base never reaches, and its ``present_entry``, ``present_store``, ``present_bank`` and
+``present_rob`` then show slot 0. The lane is not granted, so by rules 15 and 19 no bank or reorder buffer should
+act on it, but ``vmu_issue`` and ``vmu_return``, which read these fields, were not read. The bench runs on the
+patched copy are what cover it.
