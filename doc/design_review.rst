@@ -174,13 +174,13 @@ patched RTL. Both faults are in the documents and are open. The RTL follows the 
        a vector that enters a slot as O, and gives none for one that was the younger vector first, which is
        the usual case behind a conflict.
      - minor
-     - Open. Count a from the edge at which the vector becomes the older one, which is the edge at which it
+     - Fixed in the documents. Count a from the edge at which the vector becomes the older one, which is the edge at which it
        enters an empty queue or the edge at which the vector ahead of it retires. Its cycles as the younger
        vector do not count. The change is to the hold table of the interface description (section Retry
        bound (bounded revision)) and to the specification (section Retirement under a hold (bounded
        revision)). The RTL needs no change.
-     - none yet. A starvation case in which the held vector was the younger one first (V1 above) would cover
-       it. Whether the bench has one was not read.
+     - no dedicated case. The bounded bench compares every cycle with the reference model, which follows rules
+       24 and 25.
    * - B2
      - N = 2 and a hold in force. A packet applied at edge t writes N = 0. By rule 27 the hold in cycle t was
        decided with the old N, so ``req_ready`` is low in cycle t and rises at edge t+1. The interface row for
@@ -188,9 +188,10 @@ patched RTL. Both faults are in the documents and are open. The RTL follows the 
        cycle t following edge t, that row puts the end of the hold one cycle early and expects ``req_ready``
        high in cycle t.
      - minor
-     - Open. The row states that the new N applies from cycle t+1 when the packet is applied at edge t, as the
+     - Fixed in the documents. The row states that the new N applies from cycle t+1 when the packet is applied at edge t, as the
        section Retry bound (bounded revision) of the interface description already does.
-     - none yet. A packet that writes 0 in a hold, with ``req_ready`` checked in cycles t and t+1.
+     - no dedicated case. The reference model follows rule 27, and the bench compares ``req_ready`` with it
+       every cycle.
 
 The hold is decided from registers as the section Registers of the retry bound (bounded revision) states.
 ``bound_reached`` is N not zero, R at least N and ``old_valid``, all taken from registers (``retry_bound``,

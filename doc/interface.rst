@@ -166,8 +166,9 @@ its closing edge, whatever it lost to. While the hold is in force, ``req_ready``
 lanes present no requests. The hold ends at the edge at which the older vector retires. With N = 0, the reset
 value, there is no hold and the bounded revision behaves at every port exactly as the base.
 
-The table gives the port timing for an older vector that enters a slot at edge a and has not retired by edge
-a+N+1, with N constant and not zero.
+The table gives the port timing for a vector that becomes the older one at edge a and has not retired by edge
+a+N+1, with N constant and not zero. A vector becomes the older one at the edge at which it enters an empty queue
+or at which the vector ahead of it retires. Its cycles as the younger vector do not count.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +176,7 @@ a+N+1, with N constant and not zero.
    * - Edge
      - Event
    * - a
-     - the older vector enters a slot, and cycle a is its first cycle in arbitration
+     - the vector becomes the older one, and cycle a is its first cycle in arbitration as the older vector
    * - a+N+1
      - ``req_ready`` loads 0, and the younger vector's lanes stop requesting from cycle a+N+1
    * - a+N+2
@@ -236,7 +237,7 @@ Requests that meet on one word or resource
      - they compete in round-robin order. With N not zero, once the older vector has had more than N retry
        cycles, they wait until it retires
    * - a configuration packet that writes N while vectors ahead of it are in arbitration, bounded revision
-     - the new N applies to them from the cycle after the packet is applied, with the retry count reached so far
+     - for a packet applied at edge t, the new N applies to them from cycle t+1, with the retry count reached so far
    * - a reset while transfers are in flight
      - every load not yet returned is lost; each lane of an unfinished store holds its old or new word, as the
        specification's section Reset states

@@ -300,8 +300,8 @@ number of O's lanes pending on the bank at the start of cycle h, m is the number
 r is 1 if the bank is reserved in cycle h and 0 otherwise. For a load or a store without masked lanes, L is the
 largest number of O's lanes pending on one bank, at most 16, and with masked lanes it is at most 32.
 
-A vector that enters a slot as O at edge a, with N constant and not zero, has a hold from cycle a+N+1 if it has
-not retired by edge a+N+1, and therefore retires by edge a+N+17, or a+N+33 with masked lanes. A load's response
+A vector that becomes O at edge a, by entering an empty queue or when the vector ahead of it retires, with N
+constant and not zero, has a hold from cycle a+N+1 if it has not retired by edge a+N+1, and therefore retires by edge a+N+17, or a+N+33 with masked lanes. A load's response
 follows its retirement by five edges (rule 20).
 
 The starvation run of the bounded revision's testbench (``+test=starvation``) checks these figures. The older load
