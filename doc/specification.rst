@@ -635,6 +635,16 @@ decaps' M1 obstructions away from the router's vias on cell pins; the top routes
 strip holds no logic, and with filler cells alone the final database held 4,137,038 of them (run record 29); with
 the decaps first it holds 633,037 fill cells (run record 31).
 
+Power grid
+~~~~~~~~~~
+
+The slice carries its supply on M6 straps, one VDD and one VSS every 5.4 um, fed from its M5 straps and rails.
+The top's M7 columns, a VSS and a VDD strap each, stand over the slice column on a 20.16 um pitch, nine to a
+slice, and join M8 and M9, on which the supply enters. The slice abstract gives each M6 strap as one pin rect
+under each column, 81 rects per net, the outer two reaching the strap's ends, and each rect must carry a via array
+from its column. Whole straps are not given as pins, because the top's IR analysis takes a block's current into
+each pin rect at one node in its middle, which put a slice's current on its centre column alone.
+
 Clock tree
 ~~~~~~~~~~
 

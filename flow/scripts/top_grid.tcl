@@ -70,8 +70,10 @@ foreach net_name {VDD VSS} {
     lassign [$inst getLocation] x0 y0
     set bare 0
     set count 0
+    set rects 0
     foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
       foreach shape [$mpin getGeometry] {
+        incr rects
         set hits 0
         foreach point $vias {
           lassign $point x y
@@ -85,7 +87,7 @@ foreach net_name {VDD VSS} {
         }
       }
     }
-    puts "grid: [$inst getName] $net_name $count vias on its M6 pins, $bare pin rects without"
+    puts "grid: [$inst getName] $net_name $count vias on its $rects M6 pin rects, $bare rects without"
     if {$bare > 0} {
       error "[$inst getName] has $bare $net_name pin rects off the grid"
     }

@@ -20,6 +20,63 @@ if {$view eq "lef"} {
   if {![regsub "\n    LAYER $top_layer ;\n     RECT \[^\n\]*\n" $text "\n" text]} {
     error "$abstract: no $top_layer obstruction found"
   }
+
+  # supply pins under the top's columns
+  # The top's IR analysis feeds each supply pin rect of a block at one node in its middle. Whole straps as pins
+  # put a slice's current on its centre column, 24.5 mV on VSS against 13.5 mV on the channel rail beside it (run
+  # record 35), so each strap is given as one rect under each of the top's M7 columns. Between the rects the
+  # top's own M6 blockage over the slice keeps the router off the straps.
+  # The outer rects reach the strap ends. The grid generator fits the top's M7 pieces in the east gap beside the
+  # slice pins, and pins that ended at the last column moved those pieces and added 483 via stacks there.
+  # The column figures follow the top's grid settings, and the top's floorplan stops on a rect without a via.
+  regexp {SIZE ([0-9.]+) BY} $text -> width
+  set strap_width 0.288
+  set pitch 20.16
+  set pair [expr {2 * $strap_width + 0.224}]
+  set columns [expr {int(($width - $pair) / $pitch) + 1}]
+  set first [expr {($width - ($columns - 1) * $pitch - $pair) / 2 - $strap_width / 2}]
+  set lines {}
+  set supply {}
+  set layer {}
+  set straps 0
+  set rects 0
+  foreach line [split $text \n] {
+    regexp {^  PIN (VDD|VSS)$} $line -> supply
+    if {[regexp {^  END (VDD|VSS)$} $line]} {
+      set supply {}
+    }
+    if {$supply eq "" || ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]} {
+      regexp {^\s*LAYER (\S+) ;$} $line -> layer
+      lappend lines $line
+      continue
+    }
+    if {$layer ne $top_layer} {
+      error "$abstract: $supply pin rect on $layer, straps on $top_layer expected"
+    }
+    for {set column 0} {$column < $columns} {incr column} {
+      set left [expr {$first + $column * $pitch}]
+      set right [expr {$left + $pair}]
+      if {$left < $x0 || $right > $x1} {
+        error [format "%s: %s strap at y %s does not reach column %d (%.3f to %.3f um)" $abstract $supply $y0 $column \
+          $left $right]
+      }
+      if {$column == 0} {
+        set left $x0
+      }
+      if {$column == $columns - 1} {
+        set right $x1
+      }
+      lappend lines [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
+      incr rects
+    }
+    incr straps
+  }
+  if {$straps == 0} {
+    error "$abstract: no supply strap found"
+  }
+  set text [join $lines \n]
+  puts "views: $straps supply straps given as $rects pin rects under $columns columns"
+
   set channel [open $abstract w]
   puts -nonewline $channel $text
   close $channel
