@@ -308,3 +308,13 @@ taps.
      - 0
      - 8 router markers, M6 at the slices' edges
      - 78,243
+   * - `35 <35_top_slice_supply_pins.rst>`_
+     - ``paca_vmu``
+     - floorplan with the slice abstract's supply pins as one rect under each M7 column (81 per net and slice,
+       each with its via array); slices' VSS node at 3.36 mV instead of 24.44 mV with the slices alone drawing
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
