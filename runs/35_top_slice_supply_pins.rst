@@ -3,7 +3,8 @@ Top: slice supply pins under the M7 columns
 
 The VSS drop of run 32's final database (3.5%, 24.5 mV) stands at one node of each slice. This run traces it to
 the way the analysis loads a slice's current onto the slice abstract's supply pins, changes the abstract, and
-judges the change on a new top floorplan, built from run 32's netlist. No top was placed or routed with it.
+judges the change on a new top floorplan built from run 32's netlist and on run 32's own layout. No top was
+placed or routed with it.
 
 Cause
 -----
@@ -113,9 +114,46 @@ no other load, and VSS fed on its M9 pins. This is a probe and not a sign-off fi
      - 2.25 mA
 
 With the slices alone, the old abstract already gives 24.44 mV, nearly all of sign-off's 24.5 mV. With the new
-one the slice nodes stand a few millivolts above their columns, and the worst VSS node is expected back on the
-cells' rails, which read about 13.5 mV (1.9%) beside the slices in run 32. The outer columns take less because
-the outer rects' nodes lie up to 1.1 um from their vias.
+one the slice nodes stand a few millivolts above their columns, and the worst VSS node moves back to the cells'
+rails (next section). The outer columns take less because the outer rects' nodes lie up to 1.1 um from their
+vias.
+
+Sign-off's ir on run 32's layout
+--------------------------------
+
+To read sign-off's own figure without a new route, run 32's final DEF was read into a fresh database with the
+new abstract (``read_lef`` of the kit, the SRAM and the new slice LEF, ``read_def``, ``write_db``). The result
+has the same 770,433 placed instances, 106,608 nets and supply shapes (180,745 VDD and 177,720 VSS boxes) as run
+32's final database, and differs only in the slice master's pins. A scratch configuration names it as the
+database, and ``signoff run <copy> --only ir -j 2 --out build/signoff/paca_vmu_ir35`` took the slices' power
+(24.79 mW each) from the slice's own sign-off report, copied from the second build folder::
+
+    PASS  ir           2 of 2 items passed, 2196 s
+    pass drop/VDD 1.8004 % (at most 2), 12.6 mV at input81487 (0.783, 245.43)
+    pass drop/VSS 1.6123 % (at most 2), 11.3 mV at input81487 (0.783, 245.16)
+    u_slice_4,VSS,M1,316.7440,212.7330,0.003621
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 32's layout
+     - Old abstract (run 32)
+     - New abstract
+   * - VSS drop
+     - 3.5016% (24.5 mV) at ``u_slice_4``
+     - 1.6123% (11.3 mV) at ``input81487``, a west-edge input buffer
+   * - VDD drop
+     - 1.8004% (12.6 mV) at ``hold93255``
+     - 1.8004% (12.6 mV), the same rail node
+   * - slice 4 VSS node
+     - 24.51 mV
+     - 3.62 mV
+   * - slice 4 VSS current per column, west to east
+     - 0.1, 0.3, 1.1, 4.1, 23.7, 4.6, 1.1, 0.3, 0.1 mA
+     - 3.4, 4.2 (seven columns), 2.9 mA
+
+Both rails are within the specification's 2.0% at the top on this layout. The figure is an estimate for the next
+build, since that build will place and route anew. It is not the sign-off of a database that the flow made.
 
 Slice
 -----
@@ -142,8 +180,9 @@ the via check::
 Not run
 -------
 
-- No top has been placed or routed with the new abstract, so sign-off's ir has not judged it, and the
-  ``paca_vmu:ir`` row stays pending. Its grid check was run on the floorplan only.
+- No top has been placed or routed with the new abstract. Sign-off's ir passed only on run 32's layout with the
+  abstract read in afresh, and its grid check only on the floorplan, so the ``paca_vmu:ir`` row stays pending.
+- Sign-off's macros, placement, routing and lvs checks were not run on that database.
 - The next top build must start at ``1_synth.odb``, which holds the abstract.
 - On run 32's database, sign-off's macros check will fail against the new abstract, because that layout was made
   with the old one.

@@ -311,7 +311,8 @@ taps.
    * - `35 <35_top_slice_supply_pins.rst>`_
      - ``paca_vmu``
      - floorplan with the slice abstract's supply pins as one rect under each M7 column (81 per net and slice,
-       each with its via array); slices' VSS node at 3.36 mV instead of 24.44 mV with the slices alone drawing
+       each with its via array), grid equal to run 32's; sign-off's ir on run 32's layout with the new abstract:
+       VSS 1.61%, VDD 1.80%
      - not timed
      - not timed
      - not timed

@@ -42,7 +42,7 @@ extracted wires, had not ended when this was written; no whole sign-off run has 
 | slice starting utilization | 53% | 52.9% | run 01 |
 | SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | runs 28 and 31, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
-| static IR drop, top | 2.0% of the 3% per rail | VDD passes; VSS 8.9% (62.3 mV) on the unfed north rail of a channel, sign-off (open); the rebuild gives those rails 9 via stacks each: VSS 3.5% (24.5 mV) at the slices' nodes on its route without the ECO, sign-off's ir alone (open), where the analysis fed each slice at the middle of its straps; the slice abstract now gives a pin rect under each M7 column, not yet routed | runs 28, 29 and 31; runs 30 and 32; run 35 |
+| static IR drop, top | 2.0% of the 3% per rail | VDD passes; VSS 8.9% (62.3 mV) on the unfed north rail of a channel, sign-off (open); the rebuild gives those rails 9 via stacks each: VSS 3.5% (24.5 mV) at the slices' nodes on its route without the ECO, sign-off's ir alone (open), where the analysis fed each slice at the middle of its straps; with the slice abstract's pin rect under each M7 column, VSS 1.61% and VDD 1.80% on run 32's layout, sign-off's ir (estimate, no rebuilt database yet) | runs 28, 29 and 31; runs 30 and 32; run 35 |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998; sign-off's goal passes | run 05; run 31 |
 | channels between slices | at most 12 um | 10.8 um | run 05 |
 | clock pin slew, slice | 60 ps at TT (sign-off) | 43.9 ps, none over | run 22 |
