@@ -318,6 +318,17 @@ taps.
      - 0
      - 8 router markers (run 32)
      - 78,243
+   * - `35 <35_top_slice_supply_pins.rst>`_
+     - ``paca_vmu``
+     - floorplan with the slice abstract's supply pins as one rect under each M7 column (81 per net and slice,
+       each with its via array), grid equal to run 32's; sign-off's ir on run 32's layout with the new abstract:
+       VSS 1.61%, VDD 1.80%
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
    * - `36 <36_slice_signoff_locked_outline.rst>`_
      - ``vmu_slice``
      - run 26's routed slice, whole sign-off run on the locked outline: SIGNOFF PASS
