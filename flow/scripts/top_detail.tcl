@@ -3,67 +3,96 @@ source flow/scripts/top_load.tcl
 source flow/scripts/top_route_layers.tcl
 
 # M6 over the slices for the detailed router
-# The global router needs M6 open in each slice's 0.54 um margin to reach the side pins, but the slice routes
-# signals there on M6 too. Before detailed routing the margin blockage is replaced by one over the whole slice
-# that leaves a window on each M6 pin's track, so that only the pin itself can be reached. The router takes a
-# blockage as wide metal, which M6's spacing table keeps 0.072 um away, so the windows reach that far beyond the
-# pin on each side and past its inner end. With 0.032 um there, the first route kept 982 M6 spacing violations
-# (run 20).
+# The global router's cover reaches past the slices' sides and leaves their north and south margins open. The
+# detailed router, which keeps its own spacing, gets the cover over the whole slice and no further.
 # The M7 column blockages are for the global router only (top_grid.tcl) and go as well.
-set m6 [[[ord::get_db] getTech] findLayer M6]
 set removed_m7 0
 foreach obstruction [$block getObstructions] {
-  set layer [[[$obstruction getBBox] getTechLayer] getName]
-  if {$layer eq "M6"} {
-    odb::dbObstruction_destroy $obstruction
-  } elseif {$layer eq "M7"} {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
     odb::dbObstruction_destroy $obstruction
     incr removed_m7
   }
 }
 puts "detail: $removed_m7 M7 column blockages removed"
-set wide_spacing [expr {round(0.072 * $dbu)}]
+cover_slices_m6 $block 0 0
+
+# pin access at the slices' sides
+# No VIA67 clears the cover within 0.099 um of a slice's east or west edge. The global router can still bring a
+# net down from M7 to a side pin in the cell column over that edge, since a via stack inside one cell uses no M6
+# edge (run 32: net538 onto u_slice_2/lane_data[851] on M4). Where a net's M7 guide meets one of its M4 to M6
+# guides over a slice within that band, each of its guides in the band gets a copy that reaches one cell past
+# the column holding the limit, so that the detailed router can make the drop outside the slice.
+set cell [lindex [[$block getGCellGrid] getGridX] 1]
+set clear [expr {round(0.099 * $dbu)}]
+set margin [expr {round($core_margin * $dbu)}]
+set bands {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "vmu_slice"} continue
   set box [$inst getBBox]
-  lassign [$inst getLocation] x0 y0
-  set windows {}
-  set west [$box xMin]
-  set east [$box xMax]
-  foreach mterm [[$inst getMaster] getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne $m6} continue
-        set left [expr {$x0 + [$shape xMin]}]
-        set right [expr {$x0 + [$shape xMax]}]
-        if {$left == [$box xMin]} {
-          set west [expr {max($west, $right + $wide_spacing)}]
-        } elseif {$right == [$box xMax]} {
-          set east [expr {min($east, $left - $wide_spacing)}]
-        } else {
-          continue
-        }
-        lappend windows [list [expr {$y0 + [$shape yMin] - $wide_spacing}] \
-          [expr {$y0 + [$shape yMax] + $wide_spacing}] $left $right]
+  set west [expr {[$box xMin] - $clear}]
+  set east [expr {[$box xMax] + $clear}]
+  lappend bands [list $west [$box yMin] [expr {[$box xMin] + $margin}] [$box yMax] west \
+    [expr {($west / $cell - 1) * $cell}]]
+  lappend bands [list [expr {[$box xMax] - $margin}] [$box yMin] $east [$box yMax] east \
+    [expr {($east / $cell + 2) * $cell}]]
+}
+set spans [lsort -unique [lmap band $bands {list [lindex $band 0] [lindex $band 2]}]]
+set drops 0
+set widened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach span $spans {
+      if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+        lappend guides $guide
+        break
       }
     }
   }
-  odb::dbObstruction_create $block $m6 $west [$box yMin] $east [$box yMax]
-  foreach {side left right} [list west [$box xMin] $west east $east [$box xMax]] {
-    set low [$box yMin]
-    foreach window [lsort -integer -index 0 $windows] {
-      lassign $window bottom top pin_left pin_right
-      if {$pin_right <= $left || $pin_left >= $right} continue
-      if {$bottom > $low} {
-        odb::dbObstruction_create $block $m6 $left $low $right $bottom
+  if {![llength $guides]} continue
+  foreach band $bands {
+    lassign $band x0 y0 x1 y1 side reach
+    set inside {}
+    set upper {}
+    set lower {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      lappend inside $guide
+      switch -regexp [[$guide getLayer] getName] {
+        {^M7$} {lappend upper $box}
+        {^M[4-6]$} {lappend lower $box}
       }
-      set low [expr {max($low, $top)}]
     }
-    if {$low < [$box yMax]} {
-      odb::dbObstruction_create $block $m6 $left $low $right [$box yMax]
+    set drop 0
+    foreach a $upper {
+      foreach b $lower {
+        set bottom [expr {max([$a yMin], [$b yMin])}]
+        set top [expr {min([$a yMax], [$b yMax])}]
+        if {max([$a xMin], [$b xMin], $x0) < min([$a xMax], [$b xMax], $x1) && $bottom >= $y0 && $top <= $y1
+            && $bottom < $top} {
+          set drop 1
+        }
+      }
     }
+    if {!$drop} continue
+    foreach guide $inside {
+      set box [$guide getBox]
+      set wide [odb::Rect]
+      if {$side eq "west"} {
+        $wide init [expr {min([$box xMin], $reach)}] [$box yMin] [$box xMax] [$box yMax]
+      } else {
+        $wide init [$box xMin] [$box yMin] [expr {max([$box xMax], $reach)}] [$box yMax]
+      }
+      odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $wide [$guide isCongested]
+      incr widened
+    }
+    incr drops
   }
 }
+puts "detail: $drops drops from M7 over a slice edge, $widened guides widened"
 
 # detailed route
 # The router held 36.7 to 38.5 GB at four threads through its first three iterations on the top, and the

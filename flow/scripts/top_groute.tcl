@@ -8,6 +8,7 @@ read_constraints $sdc_func
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/scripts/top_route_layers.tcl
+cover_slices_m6 $block $slice_keep_out $core_margin
 
 # The side and south pins of the slices lie inside the abstract's obstructions, so their gcells keep an overflow
 # that no rip-up removes. The route stops after ten congestion iterations instead of running to the limit.

@@ -15,6 +15,7 @@ detailed_placement
 
 # global route
 # Overflow stops the stage here, because detailed routing does not converge on an overflowing guide.
+cover_slices_m6 $block $slice_keep_out $core_margin
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 

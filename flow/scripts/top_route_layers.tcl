@@ -18,3 +18,77 @@ set_global_routing_region_adjustment [list [expr {$slice_x + $slice_width}] 0 $d
 # figure (GRT-0113 and GRT-0114 with -verbose).
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
+
+# M6 cover over the slices
+# The slice abstract leaves its M6 open (views.tcl), so the top closes M6 over each slice itself and leaves a
+# window on the track of every M6 signal pin on the east and west edges. The router takes the cover as wide
+# metal, which M6's spacing table keeps 0.072 um away, so a window is that much wider than its pin on either side
+# and the body of the cover stops that far inside the pin's inner end. With 0.032 um there, the first route kept
+# 982 M6 spacing violations (run 20). The side strips reach past the slice's edges by the given keep-out, and the
+# body leaves the given inset open along the north and south edges.
+proc cover_slices_m6 {block keep_out inset} {
+  set m6 [[$block getTech] findLayer M6]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m6} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  set spacing [expr {round(0.072 * $dbu)}]
+  set keep_out [expr {round($keep_out * $dbu)}]
+  set inset [expr {round($inset * $dbu)}]
+  set covered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vmu_slice"} continue
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x0 y0
+    set windows {}
+    set west [$box xMin]
+    set east [$box xMax]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $m6} continue
+          set left [expr {$x0 + [$shape xMin]}]
+          set right [expr {$x0 + [$shape xMax]}]
+          if {$left == [$box xMin]} {
+            set west [expr {max($west, $right + $spacing)}]
+          } elseif {$right == [$box xMax]} {
+            set east [expr {min($east, $left - $spacing)}]
+          } else {
+            continue
+          }
+          lappend windows [list [expr {$y0 + [$shape yMin] - $spacing}] \
+            [expr {$y0 + [$shape yMax] + $spacing}] $left $right]
+        }
+      }
+    }
+    odb::dbObstruction_create $block $m6 $west [expr {[$box yMin] + $inset}] $east [expr {[$box yMax] - $inset}]
+    foreach {left right} [list [expr {[$box xMin] - $keep_out}] $west $east [expr {[$box xMax] + $keep_out}]] {
+      set low [$box yMin]
+      foreach window [lsort -integer -index 0 $windows] {
+        lassign $window bottom top pin_left pin_right
+        if {$pin_right <= $left || $pin_left >= $right} continue
+        if {$bottom > $low} {
+          odb::dbObstruction_create $block $m6 $left $low $right $bottom
+        }
+        set low [expr {max($low, $top)}]
+      }
+      if {$low < [$box yMax]} {
+        odb::dbObstruction_create $block $m6 $left $low $right [$box yMax]
+      }
+    }
+    incr covered
+  }
+  if {$covered != 8} {
+    error "M6 cover: $covered slices covered, 8 expected"
+  }
+}
+
+# Past a slice's east and west edges the detailed router can place no M6 of another net within 0.099 um, which is
+# the 0.072 um that it keeps from the cover and half of a VIA67's 0.054 um M6 pad. The global router closes an M6
+# edge between two of its 0.57 um cells only where a blockage reaches into both, so the side strips reach one
+# cell beyond that distance. With the strips inside the slice (run 32), it dropped read-data nets from M7 to M6 in
+# the cell column over the slices' east edges, where the detailed router found no legal place for the via.
+set slice_keep_out [expr {0.072 + 0.027 + 0.57}]
