@@ -629,6 +629,15 @@ is only about 190 to 200 um wide, which gives about 3,000 M7 tracks, fewer than 
 the request bus over the strip, 2,048 bits and the power columns use about three quarters of them. The top's
 global route lowers the M7 adjustment over the slice column and records the M7 overflow of every run.
 
+The slice abstract leaves M6 open, so the top closes M6 over each slice with a cover of its own. The cover leaves
+a window on the track of each M6 signal pin on the east and west sides, 0.072 um wider than the pin on either
+side, which is the spacing that M6 asks from wide metal. For the global router the cover also reaches 0.669 um
+past both sides. The detailed router can place no M6 of another net within 0.099 um of the cover (the spacing
+and half of a VIA67's 0.054 um M6 pad), and the global router closes an M6 edge between two of its 0.57 um cells
+only where a blockage reaches into both, so the keep-out is one cell wider than that distance. The detailed
+router gets the cover over the slice alone, and a net whose guides still drop from M7 within 0.099 um of a side
+gets those guides widened outward by a cell (run record 34).
+
 The top's rows are filled after routing. Stretches of a row that are empty over 0.216 um on both sides of them
 take the platform's decap cells, and the margins and every shorter gap take filler cells. The margin keeps the
 decaps' M1 obstructions away from the router's vias on cell pins; the top routes no signal on M1. Much of the

@@ -308,3 +308,13 @@ taps.
      - 0
      - 8 router markers, M6 at the slices' edges
      - 78,243
+   * - `34 <34_top_slice_edge_markers.rst>`_
+     - ``paca_vmu``
+     - run 32's global-route database routed again globally with the slices' M6 keep-out, and stripped detailed
+       routes of the nets at the slices' sides, in sessions outside the flow
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - stripped routes: 4 router violations on run 32's guides, 0 with the keep-out and widened guides
+     - 78,243 (run 32's placement)

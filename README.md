@@ -24,9 +24,12 @@ The top is being rebuilt from synthesis (runs 30 and 32) with the fixes that run
 views bound setup over a 150 ps input slew budget and give every slice input that limit, and the north VSS rail of
 every channel gets its via stacks across the column. Run 30 reached the global route with no overflow and +0.4 ps
 of setup at SS on global-route wires; its detailed route (run 32) ended its 21 iterations at 8 router markers, all
-on M6 at the slices' edges. Extracted, the route reads -70.2 ps of setup and -13.6 ps of hold at SS, and 520 slice
-inputs over the views' 150 ps slew budget (4 at placement). The ECO, whose slew and timing repair runs on those
-extracted wires, had not ended when this was written; no whole sign-off run has read the rebuild.
+on M6 at the slices' edges. The global router saw M6 open in the cells over the slices' sides, where the detailed
+router can place no via, and the route stages now close those cells and widen the guides of any net that still
+drops there (run record 34); no full route has run with the change yet. Extracted, the route reads -70.2 ps of
+setup and -13.6 ps of hold at SS, and 520 slice inputs over the views' 150 ps slew budget (4 at placement). The
+ECO, whose slew and timing repair runs on those extracted wires, had not ended when this was written; no whole
+sign-off run has read the rebuild.
 
 ## Targets and results
 
