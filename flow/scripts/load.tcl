@@ -23,9 +23,6 @@ if {[info exists checkpoint]} {
   # wire estimates
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
-  if {[info exists wire_rc]} {
-    source $wire_rc
-  }
 }
 
 # A selection in the constraints that matches nothing is an error here, where the tools only warn.

@@ -1,5 +1,6 @@
 set checkpoint 3_place
 source flow/scripts/load.tcl
+source $wire_rc
 foreach corner {slow fast} {
   read_liberty -corner $corner build/vmu_slice/views/vmu_slice_$corner.lib
 }

@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source $wire_rc
 foreach corner {slow fast} {
   read_liberty -corner $corner build/vmu_slice/views/vmu_slice_$corner.lib
 }

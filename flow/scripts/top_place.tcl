@@ -1,5 +1,6 @@
 set checkpoint 2_floorplan
 source flow/scripts/load.tcl
+source $wire_rc
 
 # The shared loader reads no models of hardened levels, so the slice models are read here for each corner.
 foreach corner {slow fast} {
