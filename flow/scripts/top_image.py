@@ -36,5 +36,9 @@ for name, fill, frame, dither in styles:
         view.insert_layer(view.end_layers(), node)
 
 view.set_config("background-color", "#ffffff")
-view.zoom_fit()
+# an optional window in um, "x0 y0 x1 y1"
+if "window" in globals():
+    view.zoom_box(pya.DBox(*[float(value) for value in window.split()]))
+else:
+    view.zoom_fit()
 view.save_image(image_file, int(width), int(height))
