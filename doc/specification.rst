@@ -304,21 +304,38 @@ A vector that enters a slot as O at edge a, with N constant and not zero, has a 
 not retired by edge a+N+1, and therefore retires by edge a+N+17, or a+N+33 with masked lanes. A load's response
 follows its retirement by five edges (rule 20).
 
-The starvation run of the bounded revision's testbench (``+test=starvation``) checks these figures. The older load
-has its odd lanes on bank 0 and the younger load its even lanes, so that the round-robin pointer hands bank 0 to
-each in turn. For N = 1, 2 and 4 the run checks from the ports that ``req_ready`` is high in cycle a+N and low from
-cycle a+N+1 until O retires, that a load offered from then on is accepted one edge after that retirement, and that
-O retires by edge h + L. It reads the grants at the slice ports (``grant_valid``, ``grant_lane`` and the granted
-lane's ``lane_row``), where O and Y use rows of their own, and fails on any grant to Y in a cycle of the hold. The
-run then has a packet accepted at edge h write N = 0, so that the hold must end after cycles h and h+1, sends
-random conflicts with N rewritten among them, and resets the block in a hold, after which a 16-lane conflict must
-leave ``req_ready`` high. The reference model fails on its own if O retires after edge h + L in any run.
+The bounded revision's testbench checks these figures at the end of its configuration run (``+test=config``), after
+the checks that the run makes on the base. They are placed there because N is written by configuration packets,
+and the checks write it while vectors are in arbitration, once inside a hold (rule 27), which is the case that this
+run covers for the matrix. The older load has its odd lanes on bank 0 and the younger load its even lanes, so that
+the round-robin pointer hands bank 0 to each in turn. The testbench takes O's retirement edge r from O's response in
+cycle r+5 (rule 20). For N = 1, 2 and 4 it checks that ``req_ready`` is high in cycle a+N, low from cycle a+N+1 and
+high again first in cycle r, that a load offered from cycle a+N+1 is accepted at edge r+1, and that r is not later
+than h + L. A packet accepted at edge h then writes N = 0, so ``req_ready`` must be low in cycles h and h+1 and high
+in cycle h+2. Random conflicts follow with N rewritten among them, and last a reset in a hold, after which a
+16-lane conflict must leave ``req_ready`` high.
 
-The bounded revision's testbench is the base testbench with ``eco/testbench.patch`` applied, and ``make -f
-tb/eco.mk eco-base-sim`` runs it on the base RTL in a patched copy. There the twelve base runs pass with N = 0, each
-with the same transfers, responses and cycle count as on the base testbench (the workload at 0.8532 vectors per
-cycle), and the starvation run fails in its first hold. With N = 1, ``req_ready`` is high in cycle h, the offered
-load is accepted at edge h+1 and a younger lane is granted on bank 0 at edge h+2.
+The testbench reads only the block's ports. ``req_ready``, the acceptance edges and the response edges are observed
+there, and so is r. Two checks rest on the reference model, which matches the design at ``req_ready``,
+``ld_valid``, ``ld_tag`` and ``ld_data`` in every cycle:
+
+- The bound h + L is the model's. The model takes it from its own pending lanes and reservations at edge h, and
+  fails on its own if O retires later, in this run and in every other.
+- A grant to Y in a hold is not visible at any port. The model presents no request of Y in a hold (rule 26), and in
+  the contest above every lane still pending in the hold, of either vector, is on bank 0, which no masked lane
+  reserves. A grant to Y in any cycle of the hold therefore takes bank 0 from O, and the design's ``req_ready``
+  rises and O's response leaves at least one edge later than the model's. In the random conflicts such a grant is
+  caught only where it changes a port.
+
+The bounded revision's testbench is the base testbench with ``eco/testbench.patch`` applied.
+``make starvation-base`` runs its configuration run on the base RTL and passes only when that run fails after the
+line ``config: retry bound``, which opens the retry-bound checks. ``make base-rtl-sim-RUN`` runs any one of its
+runs on the base RTL. There the other eleven runs pass with N = 0, each with the same transfers, responses and
+cycle count as the base testbench (the workload at 0.8532 vectors per cycle). The configuration run fails in its
+first hold, with N = 1, where ``req_ready`` is high in cycle h and the model's is low. On a copy of the bounded RTL
+whose lane request selects ignore the hold while the ``req_ready`` register still takes it, the run fails in the
+same hold at the model's retirement edge r. The design's ``req_ready`` is still low in cycles r and r+1, and O's
+response is missing in cycle r+5.
 
 Registers of the retry bound (bounded revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,7 +709,7 @@ figure does not hold for the design as a whole.
 The bounded replay model leaves out what the replay model leaves out. N is a constant of each run, because
 the replay model has no configuration packets, so the writes of N in rule 27, with vectors in flight or in a
 hold, are not modelled. A reset in a hold is not modelled either, because the replay model has no reset.
-These are checked by the reference model and the starvation run of the bounded revision's testbench alone.
+These are checked by the reference model and the retry-bound checks of the bounded revision's testbench alone.
 R never counts past N, so its limit of 7 is not reached, and N is checked at 0, 1 and 2 only. The runs with
 N not zero have three payload entries.
 

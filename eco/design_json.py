@@ -1,13 +1,11 @@
 import argparse
 import json
 import os
-import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("copy", help="root of the patched copy")
 parser.add_argument("output")
 parser.add_argument("--base-rtl", action="store_true", help="keep the RTL of the checkout")
-parser.add_argument("--run", help="keep only this bench run")
 args = parser.parse_args()
 
 with open(os.path.join(args.copy, "designs/paca_vmu.json")) as channel:
@@ -29,11 +27,6 @@ for key in ("files", "inc", "data"):
         bench[key] = [located(path) for path in bench[key]]
 design["model"] = located(design["model"])
 design["flow"]["sdc"] = [located(path) for path in design["flow"]["sdc"]]
-
-if args.run:
-    bench["plusargs"] = [entry for entry in bench["plusargs"] if entry.split()[0] == "+test=" + args.run]
-    if not bench["plusargs"]:
-        sys.exit(f"{args.copy}/designs/paca_vmu.json has no bench run named {args.run}")
 
 with open(args.output, "w") as channel:
     json.dump(design, channel, indent=2)

@@ -26,23 +26,29 @@ bounded-sim: $(BOUNDED_DESIGN)
 	@$(MAKE) --no-print-directory BENCH_DESIGN=$(BOUNDED_DESIGN) BENCH_DIR=$(BOUNDED)/bench \
 	  BENCH_MODELS="$(BOUNDED_MODELS)" sim
 
-# The starvation run of the patched testbench must fail on the base RTL, and only a bench failure in its own log
-# counts. A run that does not build, exit or start leaves no such line.
-STARVATION_RUN := starvation
-STARVATION_DESIGN := $(BOUNDED)/designs/paca_vmu_starvation_base.json
-STARVATION_DIR := $(BOUNDED)/starvation_base
+# patched testbench on the base rtl
+BASE_RTL_DESIGN := $(BOUNDED)/designs/paca_vmu_base_rtl.json
+BASE_RTL_BENCH := BENCH_DESIGN=$(BASE_RTL_DESIGN) BENCH_DIR=$(BOUNDED)/base_rtl BENCH_MODELS="$(BOUNDED_MODELS)"
 
-$(STARVATION_DESIGN): $(BOUNDED_DESIGN)
-	python3 eco/design_json.py --base-rtl --run $(STARVATION_RUN) $(BOUNDED) $@
+$(BASE_RTL_DESIGN): $(BOUNDED_DESIGN)
+	python3 eco/design_json.py --base-rtl $(BOUNDED) $@
 
-starvation-base: $(STARVATION_DESIGN)
-	@rm -f $(STARVATION_DIR)/$(STARVATION_RUN).log
-	@if $(MAKE) --no-print-directory BENCH_DESIGN=$(STARVATION_DESIGN) BENCH_DIR=$(STARVATION_DIR) \
-	  BENCH_MODELS="$(BOUNDED_MODELS)" sim-$(STARVATION_RUN); then \
+base-rtl-sim-%: $(BASE_RTL_DESIGN)
+	@$(MAKE) --no-print-directory $(BASE_RTL_BENCH) sim-$*
+
+# The config run holds the retry-bound checks, which start where the run prints "config: retry bound". It must
+# fail on the base RTL, and only a bench failure after that line counts. A run that does not build, exit or
+# start leaves no such lines.
+STARVATION_RUN := config
+STARVATION_LOG := $(BOUNDED)/base_rtl/$(STARVATION_RUN).log
+
+starvation-base: $(BASE_RTL_DESIGN)
+	@rm -f $(STARVATION_LOG)
+	@if $(MAKE) --no-print-directory $(BASE_RTL_BENCH) sim-$(STARVATION_RUN); then \
 	  echo "$@: FAIL, the run $(STARVATION_RUN) passes on the base RTL"; exit 1; fi
-	@grep -q "BENCH FAIL" $(STARVATION_DIR)/$(STARVATION_RUN).log || \
-	  (echo "$@: FAIL, the run $(STARVATION_RUN) reported no bench failure on the base RTL"; exit 1)
-	@echo "$@: PASS, the run $(STARVATION_RUN) fails on the base RTL"
+	@awk '/^config: retry bound/ { opened = 1 } /BENCH FAIL/ { failed = opened; exit } END { exit !failed }' \
+	  $(STARVATION_LOG) || (echo "$@: FAIL, no bench failure in the retry-bound checks on the base RTL"; exit 1)
+	@echo "$@: PASS, the run $(STARVATION_RUN) fails in its retry-bound checks on the base RTL"
 
 signoff-bench-paca_vmu_bounded: $(BOUNDED_DESIGN)
 	$(SIGNOFF) signoff/paca_vmu_bounded.toml --only lock,design,bench --out build/signoff/ci_bench_paca_vmu_bounded

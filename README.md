@@ -79,12 +79,12 @@ ps hold from `req_data` at SS).
 The bounded revision's RTL change is `eco/rtl.patch`, which `make bounded` applies to a copy of the base in
 `build/bounded/` together with the testbench patch. It adds the retry count beside the replay queue and the retry
 bound beside the matrix register, each 3 bits, and otherwise changes only the next-state logic of the lane request
-selects and the `req_ready` register. All thirteen runs of the patched testbench pass on the copy, the workload at
-0.8532 vectors per cycle as on the base, and the starvation run fails on the base RTL (`make starvation-base`). The
-base testbench alone cannot check the patched RTL, because its configuration packets leave random bits in lane 0's
-`req_data[42:40]`, which load N. Its config, random and random_reset runs then fail at their first hold. Sign-off's
-design check of the bounded revision stays open on the testbench patch, which adds a thirteenth run and reads the
-slices' grant ports inside the design. The bounded revision has no layout yet.
+selects and the `req_ready` register. All twelve runs of the patched testbench pass on the copy, the workload at
+0.8532 vectors per cycle as on the base. The patch adds no run. Its retry-bound checks close the config run and read
+only the block's ports, and that run fails in them on the base RTL (`make starvation-base`). The base testbench
+alone cannot check the patched RTL, because its configuration packets leave random bits in lane 0's
+`req_data[42:40]`, which load N. Its config, random and random_reset runs then fail at their first hold. The bounded
+revision has no layout yet.
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
 design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
@@ -142,7 +142,8 @@ netlist. Other targets:
 | `make signoff` | every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs |
 | `make bounded` | the bounded revision's copy in `build/bounded/`: RTL, testbench, designs and constraints with the patches in `eco/` applied |
 | `make bounded-sim` | every bench run on the bounded revision's copy |
-| `make starvation-base` | the testbench patch's starvation run on the base RTL, which passes only when that run fails there |
+| `make starvation-base` | the patched testbench's config run on the base RTL, which passes only when that run fails in its retry-bound checks |
+| `make base-rtl-sim-RUN` | one run of the patched testbench on the base RTL |
 | `make handoff` | GDS, netlists, SPEF, abstracts, timing models at three corners and constraints of both levels |
 | `make flat-timing` | flat timing of both levels' final netlists and parasitics, every mode and corner |
 | `make scan-paca_vmu`, `make scan-vmu_slice` | scan shift through every chain of a level's final netlist |
