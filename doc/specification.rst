@@ -806,8 +806,10 @@ column are kept free of other cells, so that the arbitration cluster stands west
 hold the read-data repeaters.
 
 Both buses are repeated by the floorplan, not by repair on estimated wires. Each read-data bit has a driver in
-the channel below its source slice, beside the ``rd_local`` pin, and a repeater in every second channel along its
-M7 line, counted from the source in both directions, beside the ``rd_bus`` pin of the slice above that channel.
+the channel below its source slice, beside the ``rd_local`` pin, a repeater in every second channel along its M7
+line, counted from the source in both directions, and a tap beside every slice's ``rd_bus`` pin, in the channel
+below that slice. A slice's ``rd_bus`` pin carries 6.8 fF in its timing view, most of it the slice's own wire to
+an input buffer that its placement put up to 38 um from the pin, so the taps keep that load off the line.
 Each request trunk has a driver at mid-height, in the channel between slices 3 and 4, which drives the taps of
 slices 2 to 5, and a repeater in the channel between slices 1 and 2 and in the one between slices 5 and 6 for the
 two outermost taps on each side. The cells are placed by pin query before global placement, packed into the
@@ -944,11 +946,12 @@ Derived sizes
    * - top strip
      - about 241 um wide
      - the die width less the column and its east margin
-   * - read-data driver and repeaters
-     - BUFx12f, 2,048 drivers and 4,608 repeaters
-     - slice 0 to slice 7 in 216 ps at SS with slews of at most 74 ps, against the column's share of 280 ps and
-       the inputs' 150 ps. A repeater in every channel takes 255 ps, and one in every third channel leaves slews of
-       136 ps.
+   * - read-data driver, repeaters and taps
+     - BUFx12f, 2,048 drivers and 4,608 repeaters, and 16,384 BUFx3 taps
+     - slice 0 to slice 7's pin in 244 ps at SS with slews of at most 27 ps at the pins, against the column's share
+       of 280 ps and the inputs' 150 ps. With the pins on the line instead of behind taps the same spacing takes
+       310 ps with slews of 135 ps, and a repeater in every channel 357 ps. With taps, a repeater in every
+       channel takes 281 ps and one in every third 246 ps.
    * - request trunk driver and repeaters
      - BUFx12f, 1,232 drivers and 2,464 repeaters
      - 115 ps from the driver to the outermost tap with the trunk on M5, 110 ps on M7, with slews of at most 91 ps
@@ -960,8 +963,8 @@ The die, channels and strip are set by the first top floorplan and recorded in i
 
 The line figures come from the repeated-line model (``flow/scripts/repeater_line.py``), which times each line in
 OpenSTA at SS with the kit's LVT Liberty and the 5% late derate, with M7 at 10.7 ohm and 0.216 fF per um and M5 at
-18.2 ohm and 0.172 fF per um (the fit to the extracted route of run record 33), 80 ohm for each via stack and 0.5 fF at
-each slice pin. Each request tap and slice input is loaded by a BUFx2.
+18.2 ohm and 0.172 fF per um (the fit to the extracted route of run record 33), 80 ohm for each via stack, and
+6.8 fF at each slice pin, as the slice's slow view gives it. Each request tap is a BUFx2 with 0.5 fF of its own pin.
 
 Budgets
 ~~~~~~~

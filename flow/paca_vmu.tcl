@@ -74,9 +74,10 @@ if {[file exists $slice_lef]} {
 }
 
 # read-data spine
-# A driver beside each source pin and a repeater in every second channel, all BUFx12f (specification, Derived
-# sizes).
+# A BUFx12f driver beside each source pin and in every second channel, and a BUFx3 tap beside each slice pin
+# (specification, Derived sizes).
 set spine_cell BUFx12f_ASAP7_75t_L
+set spine_tap_cell BUFx3_ASAP7_75t_L
 set spine_hops 2
 
 # request trunks

@@ -1,11 +1,13 @@
 # read-data spine repeaters
-# Every read-data bit gets a driver beside its source pin and a repeater in every second channel along its M7
-# line, each in the channel below the slice whose rd_bus pin it stands beside, so that the slice 0 to slice 7
+# Every read-data bit gets a driver beside its source pin, a repeater in every second channel along its M7 line
+# and a tap beside each rd_bus pin, each in the channel below the slice whose pin it stands beside, so that the slice 0 to slice 7
 # crossing is set by the floorplan and not by repair on estimated wires (run 32 had one weak buffer 175 um west
 # of the column on such nets). Sizes and spacing are derived in the specification (Derived sizes). The cells
 # are fixed and their nets dont_touch, so that no later repair rebuffers the spine.
 set spine_master [$db findMaster $spine_cell]
+set spine_tap_master [$db findMaster $spine_tap_cell]
 set spine_cells {}
+set spine_taps {}
 set spine_nets {}
 
 set slice_by_index [dict create]
@@ -18,6 +20,21 @@ proc spine_net {name} {
   set net [odb::dbNet_create $block $name]
   lappend spine_nets $net
   return $net
+}
+
+# A slice's rd_bus pin carries its own wire to its input buffer (6.8 fF in the slice view), so every pin is fed
+# by a tap of its own and the line carries only the taps' inputs.
+proc spine_tap {index slice pin segment} {
+  global block spine_tap_master spine_taps spine_nets wanted
+  set tap [odb::dbInst_create $block $spine_tap_master rd_tap_${index}_$slice]
+  set branch [odb::dbNet_create $block rd_branch_${index}_$slice]
+  [$tap findITerm A] connect $segment
+  [$tap findITerm Y] connect $branch
+  $pin connect $branch
+  lassign [$pin getAvgXY] found x y
+  lappend wanted($slice) [list $x $tap]
+  lappend spine_taps $tap
+  lappend spine_nets $branch
 }
 
 proc spine_cell {name slice pin} {
@@ -55,7 +72,7 @@ foreach source [dict keys $slice_by_index] {
     $net setDoNotTouch 1
     set driven [spine_net rd_spine_${index}_$source]
     [$driver findITerm Y] connect $driven
-    [dict get $loads $source] connect $driven
+    spine_tap $index $source [dict get $loads $source] $driven
 
     # north towards slice 0, then south towards slice 7
     foreach step {-1 1} {
@@ -64,7 +81,7 @@ foreach source [dict keys $slice_by_index] {
       for {set hop 1} {$hop <= $last} {incr hop} {
         set slice [expr {$source + $step * $hop}]
         set pin [dict get $loads $slice]
-        $pin connect $segment
+        spine_tap $index $slice $pin $segment
         if {$hop % $spine_hops == 0 && $hop < $last} {
           set repeater [spine_cell rd_repeater_${index}_$slice $slice $pin]
           [$repeater findITerm A] connect $segment
@@ -87,4 +104,4 @@ dict for {number inst} $slice_by_index {
 foreach net $spine_nets {
   $net setDoNotTouch 1
 }
-puts "read-data spine: [llength $spine_cells] cells on [llength $spine_nets] segments, $deepest rows deep at most"
+puts "read-data spine: [llength $spine_cells] drivers and repeaters and [llength $spine_taps] taps on [llength $spine_nets] nets, $deepest rows deep at most"

@@ -1,8 +1,9 @@
-# Places cells, given as {x inst} with x in database units, in the rows that lie wholly between low and high,
-# each as close to its x as the cells already placed there allow, trying the rows from the one nearest start.
-# The cells end up fixed. Returns the number of rows that the deepest cell needed.
-proc place_in_rows {wanted low high start} {
-  global block
+# Places cells, given as {x inst} with x in database units, in the rows that lie wholly between low and high.
+# Each row is filled from west to east, and a cell takes the row nearest start in which it lands within shift of
+# its x, clear of the cells already placed there. The cells end up fixed. Returns the number of rows that the
+# deepest cell needed.
+proc place_in_rows {wanted low high start {shift 1.5}} {
+  global block dbu
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -15,7 +16,9 @@ proc place_in_rows {wanted low high start} {
   }
   set rows [lsort -integer -index 0 $rows]
   foreach entry $rows {
-    set used([lindex $entry 1]) {}
+    set y [lindex $entry 1]
+    set obstacles($y) {}
+    set frontier($y) [[[lindex $entry 2] getBBox] xMin]
   }
   foreach other [$block getInsts] {
     if {![$other isPlaced]} continue
@@ -24,11 +27,12 @@ proc place_in_rows {wanted low high start} {
     foreach entry $rows {
       set y [lindex $entry 1]
       if {[$box yMin] <= $y && [$box yMax] > $y} {
-        lappend used($y) [list [$box xMin] [$box xMax]]
+        lappend obstacles($y) [list [$box xMin] [$box xMax]]
       }
     }
   }
 
+  set reach [expr {round($shift * $dbu)}]
   set deepest 0
   foreach entry [lsort -integer -index 0 $wanted] {
     lassign $entry x cell
@@ -40,21 +44,22 @@ proc place_in_rows {wanted low high start} {
       incr depth
       set site [[$row getSite] getWidth]
       set origin [[$row getBBox] xMin]
-      set left [expr {$origin + round(($x - $width / 2 - $origin) / double($site)) * $site}]
-      set right [expr {$left + $width}]
-      if {$left < $origin || $right > [[$row getBBox] xMax]} continue
-      set clear 1
-      foreach span $used($y) {
-        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
-          set clear 0
-          break
+      set left [expr {max($origin + round(($x - $width / 2 - $origin) / double($site)) * $site, $frontier($y))}]
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach span $obstacles($y) {
+          if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+            set left [expr {$origin + int(ceil(([lindex $span 1] - $origin) / double($site))) * $site}]
+            set moved 1
+          }
         }
       }
-      if {!$clear} continue
+      if {$left + $width > [[$row getBBox] xMax] || $left - ($x - $width / 2) > $reach} continue
       $cell setOrient [$row getOrient]
       $cell setLocation $left $y
       $cell setPlacementStatus FIRM
-      lappend used($y) [list $left $right]
+      set frontier($y) [expr {$left + $width}]
       set placed 1
       set deepest [expr {max($deepest, $depth)}]
       break
