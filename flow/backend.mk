@@ -85,7 +85,8 @@ TOP_DETAIL := THREADS=12
 # are none.
 build/paca_vmu/5_route_first.stamp: build/paca_vmu/5_global.odb FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detail.tcl \
-	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+	  flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
+	  flow/scripts/stage_reports.tcl
 
 build/paca_vmu/5_route_first.odb: build/paca_vmu/5_route_first.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route_first.log flow/scripts/top_detail.tcl \
@@ -93,7 +94,8 @@ build/paca_vmu/5_route_first.odb: build/paca_vmu/5_route_first.stamp
 
 build/paca_vmu/5_route.stamp: build/paca_vmu/5_route_first.odb FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detail_more.tcl \
-	  flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/stage_reports.tcl
+	  flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
+	  flow/scripts/stage_reports.tcl
 
 build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_detail_more.tcl \
@@ -102,9 +104,9 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
-	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
-	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl flow/scripts/stage_reports.tcl \
-	  $(TOP_VIEWS)
+	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl \
+	  flow/scripts/top_route_layers.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl \
+	  flow/scripts/stage_reports.tcl $(TOP_VIEWS)
 
 build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null

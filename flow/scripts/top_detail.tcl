@@ -74,5 +74,8 @@ foreach inst [$block getInsts] {
 # second session (top_detail_more.tcl) only gives nets still shorted on M7 room to detour.
 # The session's log is written in blocks, and run 26's route showed nothing of its iterations for over three hours,
 # so the router writes its violation report after every iteration as well, for the run's progress.
+source flow/scripts/rail_vias.tcl
+set rail_vias [remove_rail_vias $block]
 detailed_route -droute_end_iter 20 -output_drc $reports/5_route_first_drc.rpt -drc_report_iter_step 1 -verbose 1
+restore_rail_vias $rail_vias
 write_db $build/5_route_first.odb

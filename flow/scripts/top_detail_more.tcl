@@ -68,7 +68,10 @@ foreach name [dict keys $shorted] {
 puts "detour: $guides widened guides"
 
 if {[dict size $shorted]} {
+  source flow/scripts/rail_vias.tcl
+  set rail_vias [remove_rail_vias $block]
   detailed_route -droute_end_iter 20 -output_drc $reports/5_route_drc.rpt -verbose 1
+  restore_rail_vias $rail_vias
 } else {
   file copy -force $report $reports/5_route_drc.rpt
 }
