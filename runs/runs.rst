@@ -317,3 +317,14 @@ taps.
      - 0
      - 0
      - 8,262.8 (die)
+   * - `38 <38_top_route_memory_causes.rst>`_
+     - ``paca_vmu``
+     - counts of what the detailed router holds on run 32's global route; detailed routes of a window of the
+       strip with and without the grid's M1 to M2 via arrays; the whole top's route without them, stopped in its
+       first iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0 (run 32's global route)
+     - not run
+     - 78,243 (run 32's)

@@ -141,6 +141,10 @@ Time and memory on a 15-core, 48 GB machine (runs 26 to 32): the slice from synt
 hours, and its whole sign-off run 13 minutes. The top takes 73 minutes from synthesis to the tree and its
 global-route stage 84 minutes (run 30); its detailed route took 3 h 43 min at eight threads with a peak of 41.7 GB
 (run 27), and 3 h 44 min at twelve threads with a peak of 41.2 GB while a sign-off run shared the machine (run 32).
+The router's memory grows three times faster with the grid's 13.6 million M1 to M2 rail cuts than without them
+(run 38), so the detailed-route stages now take those via arrays out while the router runs and put them back
+after it. A whole route with the change has not run yet, and is estimated at 15 to 17 GB and about half an hour
+less.
 The final stage takes about ten minutes and the GDS five. The top's whole sign-off run takes 3 h 42 min with ten
 cores on a 321 MB final database (run 31); its two timing audits take 1 h 51 min side by side, and the routing
 check's 24 tile steps of three to five minutes then run one at a time. On run 28's 1.1 GB database, filled with
