@@ -142,10 +142,10 @@ endef
 ci:
 	$(call run_checks,$(CI_CHECKS),$(CI_FAULTS))
 
-# Every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs. Each run is
-# recorded into runs/signoff.csv when SIGNOFF_RECORD=--record is given.
+# Every level to GDS, the bounded revision's ECO included, its whole sign-off run, and the project's own checks with
+# their bad inputs. Each run is recorded into runs/signoff.csv when SIGNOFF_RECORD=--record is given.
 signoff:
-	$(call run_checks,signoff-vmu_slice signoff-paca_vmu $(CHECK_SCRIPTS),$(CHECK_FAULTS))
+	$(call run_checks,signoff-vmu_slice signoff-paca_vmu signoff-paca_vmu_bounded $(CHECK_SCRIPTS),$(CHECK_FAULTS))
 
 FORCE:
 
