@@ -331,6 +331,48 @@ registers, ANDed with the inverse of the retire signal at the end of the arbitra
 that it adds to the loop. R sits in the replay queue. N loads with the matrix register in the ingress, through its
 clock gate.
 
+Functional ECO (bounded revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounded revision is made from the base's final database by a functional ECO confined to the top. The slices,
+the clock tree and the placement of every base cell are kept. The patched RTL in ``build/bounded/`` is first
+synthesized with the base top's script and settings (``flow/bounded/paca_vmu.tcl``), which gives the reference
+netlist ``build/bounded/paca_vmu/1_synth.v``. ``flow/scripts/bounded_eco.tcl`` (``make bounded-eco``) then changes
+the database in these steps:
+
+1. ``flow/scripts/bounded_cones.py`` evaluates the database's netlist and the reference netlist on the same
+   random values at their cut points (ports, register and clock gate outputs, slice outputs). It uses 8,192
+   patterns, in runs with a density of ones from 1/32 to 31/32, so that wide ANDs and ORs toggle too. An
+   endpoint whose value differs, and every register that the database lacks, takes its cone from the reference
+   netlist. The copy stops at each net whose values equal those of a net in the database, and the nearest such
+   net is tapped. Register names match between the netlists, and gate and net names are not used. The scan pins
+   of the slices are left out, because the layout stitches them.
+2. The base gates that drive nothing after the change are removed.
+3. A new register takes the scan flop and the nearest leaf net of its own clock, and is moved beside that leaf's
+   nearest sink, so that no clock buffer is added. The retry count hangs on a leaf of the free-running clock in
+   the replay queue, and the retry bound on a leaf of the matrix register's gated clock. Each new register enters
+   a scan chain right after the nearest scan flop on its own leaf, whose scan enable it takes. The scan shift
+   check traces the chain lengths from the netlist.
+4. The new gates start at the mean position of the cells they connect to. Detailed placement then legalizes them
+   with every other cell LOCKED, and the cells get their former status back afterwards.
+5. Every net that gained or lost a pin loses its wires and is routed again by an incremental global route. The
+   stage fails if one of them is left without guides. The detailed route follows in the same session, as in the
+   top's timing ECO. ``ECO_STOP=global`` (``make bounded-eco-global``) ends the stage before it.
+
+The final stage is the base top's own (``flow/scripts/top_final.tcl`` on the level ``bounded/paca_vmu``), and the
+GDS is merged with the slices as for the base. The limits are those of the specification's ECO: at most 150
+cells added and 400 moved.
+
+``make bounded-equiv`` checks the ECO's netlist against the reference netlist. It cuts both at every register,
+clock gate and slice pin, sets the scan pins aside, and has ABC prove one miter over the rest. Its bad input
+(``make bounded-equiv-broken``) is the same netlist with the ``req_ready`` register loading its own output.
+
+On run 32's final top the stage added 110 cells, removed 40 and moved none, and sign-off's ``equiv``, ``rtl`` and
+``frozen`` checks pass on its database before the detailed route (run record 37). The copied cones end one or
+two gates after late nets of the arbitration loop, so the select registers miss setup at SS by up to 117.5 ps on
+the global-route estimate, where the base had 17.1 ps to spare. The bounded revision's flow has no timing repair
+after its route yet, and these paths need one.
+
 Latency
 ~~~~~~~
 

@@ -327,3 +327,12 @@ taps.
      - 0
      - 0
      - 8,262.8 (die)
+   * - `37 <37_bounded_eco_global.rst>`_
+     - ``paca_vmu``, bounded revision
+     - functional ECO on run 32's final top, through the incremental global route: 110 cells added, 40 removed, 0 moved
+     - -117.5 (patched endpoints, global-route estimate)
+     - -1,670 (patched endpoints)
+     - +41.5 (patched endpoints)
+     - not reported
+     - not routed
+     - not measured

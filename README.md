@@ -84,7 +84,9 @@ selects and the `req_ready` register. All thirteen runs of the patched testbench
 base testbench alone cannot check the patched RTL, because its configuration packets leave random bits in lane 0's
 `req_data[42:40]`, which load N. Its config, random and random_reset runs then fail at their first hold. Sign-off's
 design check of the bounded revision stays open on the testbench patch, which adds a thirteenth run and reads the
-slices' grant ports inside the design. The bounded revision has no layout yet.
+slices' grant ports inside the design. Its ECO on the base's final top has been run up to the incremental global
+route, on run 32's final database, and its detailed route, final stage and sign-off run have not (specification,
+Functional ECO).
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
 design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
@@ -143,6 +145,9 @@ netlist. Other targets:
 | `make bounded` | the bounded revision's copy in `build/bounded/`: RTL, testbench, designs and constraints with the patches in `eco/` applied |
 | `make bounded-sim` | every bench run on the bounded revision's copy |
 | `make starvation-base` | the testbench patch's starvation run on the base RTL, which passes only when that run fails there |
+| `make bounded-eco-global` | the bounded revision's ECO on the base's final top, up to the incremental global route |
+| `make bounded-final` | the bounded revision's ECO with its detailed route, fill, database, netlist, SPEF and GDS |
+| `make bounded-equiv`, `make scan-paca_vmu_bounded` | the ECO's netlist against the resynthesized patched RTL, and scan shift through its chains |
 | `make handoff` | GDS, netlists, SPEF, abstracts, timing models at three corners and constraints of both levels |
 | `make flat-timing` | flat timing of both levels' final netlists and parasitics, every mode and corner |
 | `make scan-paca_vmu`, `make scan-vmu_slice` | scan shift through every chain of a level's final netlist |
