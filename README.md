@@ -87,7 +87,8 @@ selects and the `req_ready` register. All twelve runs of the patched testbench p
 only the block's ports, and that run fails in them on the base RTL (`make starvation-base`). The base testbench
 alone cannot check the patched RTL, because its configuration packets leave random bits in lane 0's
 `req_data[42:40]`, which load N. Its config, random and random_reset runs then fail at their first hold. The bounded
-revision has no layout yet.
+revision's ECO on the base's final top has been run up to the incremental global route, on run 32's final
+database, and its detailed route, final stage and sign-off run have not (specification, Functional ECO).
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
 design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
@@ -149,6 +150,9 @@ netlist. Other targets:
 | `make bounded-sim` | every bench run on the bounded revision's copy |
 | `make starvation-base` | the patched testbench's config run on the base RTL, which passes only when that run fails in its retry-bound checks |
 | `make base-rtl-sim-RUN` | one run of the patched testbench on the base RTL |
+| `make bounded-eco-global` | the bounded revision's ECO on the base's final top, up to the incremental global route |
+| `make bounded-final` | the bounded revision's ECO with its detailed route, fill, database, netlist, SPEF and GDS |
+| `make bounded-equiv`, `make scan-paca_vmu_bounded` | the ECO's netlist against the resynthesized patched RTL, and scan shift through its chains |
 | `make handoff` | for each revision, GDS, netlists, SPEF, abstracts, timing models at three corners, constraints by mode and the slice port budgets, into `build/handoff/base/` and `build/handoff/bounded/`; `make handoff-base` and `make handoff-bounded` build one each |
 | `make flat-timing` | flat timing of both levels' final netlists and parasitics, every mode and corner |
 | `make scan-paca_vmu`, `make scan-vmu_slice` | scan shift through every chain of a level's final netlist |
