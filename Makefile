@@ -205,11 +205,7 @@ endef
 $(eval $(call handoff_revision,base,build/paca_vmu))
 $(eval $(call handoff_revision,bounded,build/bounded/paca_vmu))
 
-# The bounded revision's ECO stage writes its routed top, netlist, parasitics and GDS into build/bounded/paca_vmu/.
-# Until that stage is in the flow this rule stops make there, where the generic stage rules would otherwise take
-# the folder for a level of its own and start a synthesis.
-build/bounded/paca_vmu/6_final.odb:
-	@echo "$@: the bounded revision's ECO stage is not in the flow"; exit 1
+# The bounded revision's routed top comes from its ECO stage (eco/eco.mk) in build/bounded/paca_vmu/.
 
 handoff: handoff-base handoff-bounded ;
 

@@ -22,8 +22,8 @@ Views
 and ``make handoff-base`` and ``make handoff-bounded`` build one of them each. The base's views come from the routed
 top in ``build/paca_vmu/`` and the routed slice in ``build/vmu_slice/``. The bounded revision's come from the same
 slice and from the routed top that its ECO stage writes into ``build/bounded/paca_vmu/`` (``6_final.odb``, ``.v``,
-``.spef`` and ``.gds``). That stage is not in the flow yet, so ``make handoff-bounded`` stops with an error, and
-``make handoff`` with it. The views are build products and are not kept in the repository.
+``.spef`` and ``.gds``). That stage has been run only up to its incremental global route, so the bounded
+revision's views have not been built. The views are build products and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1

@@ -99,8 +99,8 @@ and views, not the RTL. Any later
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks, and
-`make handoff` builds the hand-off views of both revisions (`doc/integration.rst`). It stops at the bounded
-revision, whose routed top comes from an ECO stage that is not in the flow yet. The top's detailed router holds 37
+`make handoff` builds the hand-off views of both revisions (`doc/integration.rst`); the bounded revision's come
+from its ECO stage, whose detailed route, final stage and views have not run yet. The top's detailed router holds 37
 to 42 GB at four to twelve threads (runs 23, 25, 27 and 30); in run 23 it was killed at 49 GB in its fourth
 iteration. A machine with 48 GB should
 have swap for that stage; runs 25 to 27 ran with swap files, which were not used, and run 30's route beside a
