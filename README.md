@@ -20,16 +20,16 @@ the windows drawn, clocks, constraints, crossings, power and grid among them. le
 passed on every item and failed there only on stale pending rows, which are removed; runs of those checks alone,
 without the rows, pass them (run record 31).
 
-The top is being rebuilt from synthesis (runs 30 and 32) with the fixes that run 28's findings call for: the slice
-views bound setup over a 150 ps input slew budget and give every slice input that limit, and the north VSS rail of
-every channel gets its via stacks across the column. Run 30 reached the global route with no overflow and +0.4 ps
-of setup at SS on global-route wires; its detailed route (run 32) ended its 21 iterations at 8 router markers, all
-on M6 at the slices' edges. The global router saw M6 open in the cells over the slices' sides, where the detailed
-router can place no via, and the route stages now close those cells and widen the guides of any net that still
-drops there (run record 34); no full route has run with the change yet. Extracted, the route reads -70.2 ps of
-setup and -13.6 ps of hold at SS, and 520 slice inputs over the views' 150 ps slew budget (4 at placement). The
-ECO, whose slew and timing repair runs on those extracted wires, had not ended when this was written; no whole
-sign-off run has read the rebuild.
+The top is being rebuilt with the closure fixes, each at its cause: both buses are repeated by the floorplan (a
+driver beside every read-data source pin, a repeater every second channel and a tap beside every slice's
+`rd_bus` pin, whose 6.8 fF of slice wire would otherwise load the line; a driver at mid-height and a repeater on
+each half of every request trunk), the arbitration loop's logic is SLVT and bound to a 64 um square, the wire
+estimate is fitted to run 32's extraction (run 33), the slice abstract feeds each slice through a supply pin rect
+under every M7 column (run 35), the global router sees the slices' M6 edges as the detailed router does (run 34),
+and the detailed router no longer holds the grid's 13.6 million rail cuts (run 38). Placements with these changes
+are in run records 39 and 40; the candidate reached its global route GLOBAL_ROUTE_CANDIDATE. No detailed route,
+ECO or whole sign-off run has read the rebuild yet, so every figure below from runs 27 to 32 still describes the
+last routed top.
 
 ## Targets and results
 
@@ -164,7 +164,7 @@ dates. Runs use `THREADS=8` by default, and the top's detailed route and ECO twe
 thread count.
 
 Time and memory on a 15-core, 48 GB machine (runs 26 to 32): the slice from synthesis to its views takes two
-hours, and its whole sign-off run 13 minutes. The top takes 73 minutes from synthesis to the tree and its
+hours, and its whole sign-off run 32 minutes with three jobs (run 36). The top takes 67 to 73 minutes from synthesis to the tree and its
 global-route stage 84 minutes (run 30); its detailed route took 3 h 43 min at eight threads with a peak of 41.7 GB
 (run 27), and 3 h 44 min at twelve threads with a peak of 41.2 GB while a sign-off run shared the machine (run 32).
 The router's memory grows three times faster with the grid's 13.6 million M1 to M2 rail cuts than without them
@@ -177,6 +177,13 @@ check's 24 tile steps of three to five minutes then run one at a time. On run 28
 fillers alone, the command ran its OpenROAD steps one at a time and had not ended after six and a half hours (run
 29). The ECO's setup repair took about an hour. Give the machine a swap file beside its memory, since the
 out-of-memory killer stopped one route at 49 GB.
+
+A whole `make signoff` from a clean checkout therefore takes about 16 hours for the base on this machine: 2 h 30
+min for the slice with its sign-off run, and for the top about 2 h 40 min to its global route, 3 h 45 min of
+detailed route, 30 to 60 minutes of ECO repair and the ECO's own detailed route, 15 minutes to the GDS and 3 h 42 min of
+sign-off, with the project's checks after them. The ECO's detailed route on the rebuilt top has not run to its end and is
+not timed, nor is the bounded revision's ECO and sign-off run. The run spans more than one working session, and
+make resumes it at the first stage whose inputs' content changed, so a stopped run loses only the stage it was in.
 
 ## Documents
 
