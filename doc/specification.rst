@@ -370,11 +370,20 @@ the database in these steps:
    the replay queue, and the retry bound on a leaf of the matrix register's gated clock. Each new register enters
    a scan chain right after the nearest scan flop on its own leaf, whose scan enable it takes. The scan shift
    check traces the chain lengths from the netlist.
-4. The new gates start at the mean position of the cells they connect to. Detailed placement then legalizes them
-   with every other cell LOCKED, and the cells get their former status back afterwards.
-5. Every net that gained or lost a pin loses its wires and is routed again by an incremental global route. The
-   stage fails if one of them is left without guides. The detailed route follows in the same session, as in the
-   top's timing ECO. ``ECO_STOP=global`` (``make bounded-eco-global``) ends the stage before it.
+4. The new gates start at the mean position of the cells they connect to. Each gate then settles again between
+   its loads and the drivers of its late inputs only. An input that arrives more than 50 ps before the gate's
+   latest one on the placement estimate is left out, because the hold decision reaches all 32 select cones early
+   and would draw their last gates away from the registers. Detailed placement then legalizes the new cells with
+   every other cell LOCKED, and the cells get their former status back afterwards.
+5. Every net that gained or lost a pin loses its wires and is routed again by an incremental global route.
+6. The 40 latest of the new gates and the base gates that drive them are sized on the global-route estimate,
+   latest first. Each takes the LVT or SLVT cell of its function, at its own size or up to two sizes larger, that
+   leaves the whole top the least TNS at SS. Hold at SS and FF must stay at 6 ps, or at its value before the
+   sizing where that is lower. The resized
+   cells are legalized with the new ones, and their nets are routed again in a second incremental global route.
+   The stage fails if a net that lost its wires is left without guides. The detailed route follows in the same
+   session, as in the top's timing ECO. ``ECO_STOP=global`` (``make bounded-eco-global``) ends the stage before
+   it.
 
 The final stage is the base top's own (``flow/scripts/top_final.tcl`` on the level ``bounded/paca_vmu``), and the
 GDS is merged with the slices as for the base. The limits are those of the specification's ECO: at most 150
@@ -386,9 +395,10 @@ clock gate and slice pin, sets the scan pins aside, and has ABC prove one miter 
 
 On run 32's final top the stage added 110 cells, removed 40 and moved none, and sign-off's ``equiv``, ``rtl`` and
 ``frozen`` checks pass on its database before the detailed route (run record 37). The copied cones end one or
-two gates after late nets of the arbitration loop, so the select registers miss setup at SS by up to 117.5 ps on
-the global-route estimate, where the base had 17.1 ps to spare. The bounded revision's flow has no timing repair
-after its route yet, and these paths need one.
+two gates after late nets of the arbitration loop. With the mean places they slowed the whole top to -194.7 ps
+at SS on the global-route estimate, and the select registers to -117.5 ps, where the base had 17.1 ps to spare.
+With the places by timing and the sizing, 110 cells are added, 1 moved and 6 resized, and the select registers
+miss by up to 58.8 ps on that estimate (run record 41). They still need a repair.
 
 Latency
 ~~~~~~~

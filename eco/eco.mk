@@ -70,7 +70,7 @@ $(BOUNDED_TOP)/1_synth.stamp: $(BOUNDED_DESIGN) FORCE
 # the router's memory and time hardly depend on the size of the change.
 BOUNDED_ECO_INPUTS := $(BOUNDED_TOP)/1_synth.v flow/scripts/bounded_eco.tcl flow/scripts/bounded_cones.py \
   checks/scan_netlist.py flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl flow/scripts/eco_repair.tcl \
-  $(TOP_VIEWS)
+  flow/scripts/stage_reports.tcl $(TOP_VIEWS)
 
 $(BOUNDED_TOP)/5_eco.stamp: build/paca_vmu/6_final.odb $(BOUNDED_TOP)/1_synth.v FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< $(BOUNDED_ECO_INPUTS)

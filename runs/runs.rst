@@ -368,3 +368,13 @@ taps.
      - 0 (run 32's global route)
      - not run
      - 78,243 (run 32's)
+   * - `41 <41_bounded_eco_timing.rst>`_
+     - ``paca_vmu``, bounded revision
+     - run 37's ECO with the new gates placed by timing and 16 gates sized, through the second incremental global
+       route: 110 cells added, 40 removed, 1 moved, 6 resized
+     - -58.8 (patched endpoints and whole top, global-route estimate)
+     - -524.6 (patched endpoints), -1,194.5 (whole top)
+     - +7.5 (patched endpoints), -43.6 (whole top, see the record)
+     - not reported
+     - not routed
+     - not measured

@@ -2,6 +2,7 @@ set checkpoint 6_final
 source flow/scripts/top_load.tcl
 source flow/scripts/top_route_layers.tcl
 source flow/scripts/eco_repair.tcl
+source flow/scripts/stage_reports.tcl
 set db [ord::get_db]
 set eco build/bounded/paca_vmu
 set eco_reports $eco/reports
@@ -50,6 +51,7 @@ global_route -start_incremental
 proc report_endpoints {file label pins} {
   set channel [open $file a]
   puts $channel "$label"
+  report_corner_slack $channel "whole top"
   close $channel
   report_checks -path_delay max -scenes slow -to $pins -format end -group_path_count 100 -endpoint_path_count 1 \
     >> $file
@@ -192,11 +194,12 @@ foreach net $dead_nets {
 # Each new cell starts at the mean of the cells it connects to, counting a net of the routed top by its driver
 # alone, because some of the tapped nets fan out over the whole strip.
 proc neighbour_points {inst} {
-  global new_lookup
+  global new_lookup early_inputs
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[dict exists $early_inputs $iterm]} continue
     foreach other [$net getITerms] {
       set owner [$other getInst]
       if {$owner eq $inst} continue
@@ -221,6 +224,7 @@ proc settle {insts rounds} {
 }
 
 set new_lookup [dict create]
+set early_inputs [dict create]
 foreach inst $new_insts {
   dict set new_lookup $inst 1
   $inst setPlacementStatus PLACED
@@ -329,38 +333,45 @@ foreach inst $new_registers {
     [expr {$nearest / double($dbu)}]]
 }
 
-# legal places for the new cells only
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $new_lookup $inst]} continue
-  dict set statuses $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-
-# counts against the routed top
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master location orient
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-    incr moved
+# places by timing
+# The mean places left the last gate of most select cones 20 to 35 um from its register, drawn away by the hold
+# decision, which reaches all 32 cones and arrives early. Each new gate therefore settles again between its loads
+# and the drivers of its late inputs only, those within 50 ps of its latest input on the placement estimate.
+estimate_parasitics -placement
+foreach inst $new_gates {
+  set slacks [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    dict set slacks $iterm [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+  }
+  set latest [tcl::mathfunc::min {*}[dict values $slacks]]
+  dict for {iterm slack} $slacks {
+    if {$slack > $latest + 50} {
+      dict set early_inputs $iterm 1
+    }
   }
 }
-set channel [open $eco_reports/5_eco_counts.txt w]
-puts $channel "cells_added [llength $new_insts]"
-puts $channel "cells_removed $removed"
-puts $channel "cells_moved $moved"
-puts $channel "registers_added [llength $new_registers]"
-close $channel
-puts "eco: [llength $new_insts] cells added, $removed removed, $moved moved"
+settle $new_gates 20
+puts "eco: [dict size $early_inputs] early inputs left out of the gates' places"
 
-write_verilog $eco/5_eco.v
+# legal places
+# Every cell that is not named stays LOCKED and gets its former status back afterwards.
+proc legalize {free} {
+  global block
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $free $inst]} continue
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
+legalize $new_lookup
 
 # incremental route
 # The nets that lost a pin to the patch lose their wires as well as those of the new and changed cells.
@@ -381,18 +392,6 @@ foreach net [lsort -unique $changed_nets] {
 }
 reroute_changed_nets $block $before $eco_reports/5_eco_congestion.rpt
 
-# Every net that lost its wires must have guides for the detailed router.
-set unguided {}
-foreach net [lsort -unique $changed_nets] {
-  if {![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided]} {
-  error "eco: [llength $unguided] nets without a global route, first [lrange $unguided 0 4]"
-}
-write_db $eco/5_eco_global.odb
-
 estimate_parasitics -global_routing
 set new_pins {}
 set new_cells {}
@@ -400,13 +399,176 @@ foreach inst $new_registers {
   lappend new_pins [get_pins [$inst getName]/D]
   lappend new_cells [get_cells [$inst getName]]
 }
-report_endpoints $timing "patched top, changed and new registers" [concat $changed_pins $new_pins]
+set patched_pins [concat $changed_pins $new_pins]
+report_endpoints $timing "patched top before the timing repair, changed and new registers" $patched_pins
+
+# timing repair
+# Sizing and VT swaps of the new gates and of the base gates that drive them, on the global-route estimate. Each
+# cell, the latest first, takes the size and flavour of its function that gives the whole top the least TNS at SS,
+# as long as hold at SS and FF stays above the hold margin or where it was. Every other cell keeps its master, so
+# that the change stays within the copied cones and their taps.
+set sizable [dict create]
+foreach inst $new_gates {
+  dict set sizable $inst 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {![$master isSequential] && ![$master isBlock] && ![[$driver getInst] isDoNotTouch]} {
+      dict set sizable [$driver getInst] 1
+    }
+  }
+}
+
+# masters of each function, by drive strength, LVT before SLVT
+set sizes [dict create]
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isSequential]} continue
+    if {[regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} [$master getName] -> function drive fast flavour]} {
+      dict lappend sizes $function [list [expr {$drive + ($fast eq "f" ? 0.5 : 0)}] $flavour $master]
+    }
+  }
+}
+dict for {function masters} $sizes {
+  dict set sizes $function [lmap entry [lsort -real -index 0 [lsort -index 1 $masters]] {lindex $entry 2}]
+}
+
+# A cell tries the other flavour of its own size and both flavours of the next two sizes up.
+proc size_candidates {inst} {
+  global sizes
+  set master [$inst getMaster]
+  if {![regexp {^(.+)x[0-9]+f?_ASAP7_75t_(L|SL)$} [$master getName] -> function]} {
+    return {}
+  }
+  set masters [dict get $sizes $function]
+  set index [lsearch -exact $masters $master]
+  return [lsearch -all -inline -not -exact [lrange $masters [expr {$index & ~1}] [expr {($index | 1) + 4}]] $master]
+}
+
+proc timing_score {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  list [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] \
+    [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e12}]
+}
+
+proc output_slack {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    }
+  }
+  return 0
+}
+
+# A swapped master leaves its cell's nets without estimated wires until the next estimate, so the cell's own
+# master is timed again last, like every other candidate, and the best of them is kept. Each trial retimes the
+# loop's fan-out in about 3 s, so only the 40 latest cells are sized.
+set sized_cells 40
+set hold_floor [expr {min([lindex [timing_score] 1], $hold_margin)}]
+set started [clock seconds]
+set order {}
+dict for {inst flag} $sizable {
+  set slack [output_slack $inst]
+  if {$slack < $setup_margin} {
+    lappend order [list $inst $slack]
+  }
+}
+set changes 0
+set done 0
+foreach entry [lrange [lsort -real -index 1 $order] 0 [expr {$sized_cells - 1}]] {
+  set inst [lindex $entry 0]
+  set original [$inst getMaster]
+  set trials {}
+  foreach master [concat [size_candidates $inst] [list $original]] {
+    $inst swapMaster $master
+    lappend trials $master {*}[timing_score]
+  }
+  lassign [lrange $trials end-2 end] best best_tns
+  foreach {master tns hold} [lrange $trials 0 end-3] {
+    if {$tns > $best_tns + 0.1 && $hold >= $hold_floor} {
+      lassign [list $master $tns] best best_tns
+    }
+  }
+  $inst swapMaster $best
+  if {$best ne $original} {
+    incr changes
+  }
+  if {[incr done] % 20 == 0} {
+    puts [format "eco: sizing, %d cells tried, TNS %.1f ps, %d s" $done $best_tns [expr {[clock seconds] - $started}]]
+  }
+}
+estimate_parasitics -global_routing
+lassign [timing_score] tns hold
+puts [format "eco: sizing, %d of %d cells late, %d changed, TNS %.1f ps, hold %.1f ps, %d s" [llength $order] \
+  [dict size $sizable] $changes $tns $hold [expr {[clock seconds] - $started}]]
+
+# A larger cell can overlap its neighbours, so the resized cells are legalized with the new ones and routed again.
+set free $new_lookup
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set free $inst 1
+  }
+}
+global_route -start_incremental
+legalize $free
+reroute_changed_nets $block $before $eco_reports/5_eco_congestion_repair.rpt
+
+# counts against the routed top
+# Every net of a new or changed cell, and every net that lost a pin, lost its wires and must have guides for
+# the detailed router.
+set moved 0
+set resized 0
+set rerouted $survivors
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient
+    set is_moved [expr {$location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
+    set is_resized [expr {$master ne [[$inst getMaster] getName]}]
+    incr moved $is_moved
+    incr resized $is_resized
+    if {!$is_moved && !$is_resized} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend rerouted $net
+    }
+  }
+}
+set unguided {}
+foreach net [lsort -unique $rerouted] {
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] nets without a global route, first [lrange $unguided 0 4]"
+}
+set channel [open $eco_reports/5_eco_counts.txt w]
+puts $channel "cells_added [llength $new_insts]"
+puts $channel "cells_removed $removed"
+puts $channel "cells_moved $moved"
+puts $channel "cells_resized $resized"
+puts $channel "registers_added [llength $new_registers]"
+close $channel
+puts "eco: [llength $new_insts] cells added, $removed removed, $moved moved, $resized resized"
+
+write_verilog $eco/5_eco.v
+write_db $eco/5_eco_global.odb
+
+estimate_parasitics -global_routing
+report_endpoints $timing "patched and repaired top, changed and new registers" $patched_pins
 report_checks -path_delay max -scenes slow -from $new_cells -format end -group_path_count 20 \
   -endpoint_path_count 1 >> $timing
-report_checks -path_delay max -scenes slow -to [concat $changed_pins $new_pins] -fields {slew cap fanout} \
-  -digits 1 > $eco_reports/5_eco_setup.txt
-report_checks -path_delay min -scenes {slow fast} -to [concat $changed_pins $new_pins] -fields {slew cap fanout} \
-  -digits 1 > $eco_reports/5_eco_hold.txt
+report_checks -path_delay max -scenes slow -to $patched_pins -fields {slew cap fanout} -digits 1 \
+  > $eco_reports/5_eco_setup.txt
+report_checks -path_delay min -scenes {slow fast} -to $patched_pins -fields {slew cap fanout} -digits 1 \
+  > $eco_reports/5_eco_hold.txt
 
 # With ECO_STOP=global the stage ends here, for a look at the patch and its timing while the detailed router's
 # memory is taken.

@@ -88,7 +88,9 @@ only the block's ports, and that run fails in them on the base RTL (`make starva
 alone cannot check the patched RTL, because its configuration packets leave random bits in lane 0's
 `req_data[42:40]`, which load N. Its config, random and random_reset runs then fail at their first hold. The bounded
 revision's ECO on the base's final top has been run up to the incremental global route, on run 32's final
-database, and its detailed route, final stage and sign-off run have not (specification, Functional ECO).
+database, and its detailed route, final stage and sign-off run have not (specification, Functional ECO). With its
+gates placed by timing and sized, 19 select registers still miss setup by up to 58.8 ps on the global-route
+estimate (run record 41).
 
 RTL freeze is declared at commit 661626f (the last change to `rtl/`). No bench run, mutant, coverage item or
 design review row calls for an RTL change. The top's remaining misses (run 28) lie in its route and in timing that
