@@ -378,3 +378,14 @@ taps.
      - not reported
      - not routed
      - not measured
+   * - `39 <39_top_designed_repeaters.rst>`_
+     - ``paca_vmu``
+     - placements with the designed bus repeaters and the loop bound, without the read-data taps; the first to
+       its global route on the platform's estimate, the second to its global route with the fitted estimate,
+       the slice supply pins and the M6 cover at the slice edges
+     - +9.0 (second, global route)
+     - 0
+     - +4.5
+     - 0
+     - not routed
+     - 77,498 (second)
