@@ -389,3 +389,13 @@ taps.
      - 0
      - not routed
      - 77,498 (second)
+   * - `40 <40_top_tapped_spine.rst>`_
+     - ``paca_vmu``
+     - the candidate rebuild with read-data taps, to its global route: no overflow, no slice input over its slew
+       budget; two endpoints of one bit whose segments the global route took on M3 fail setup
+     - -61.1 (global route)
+     - -70.2
+     - -2.5
+     - 0
+     - not routed
+     - 78,928
