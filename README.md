@@ -27,7 +27,9 @@ each half of every request trunk), the arbitration loop's logic is SLVT and boun
 estimate is fitted to run 32's extraction (run 33), the slice abstract feeds each slice through a supply pin rect
 under every M7 column (run 35), the global router sees the slices' M6 edges as the detailed router does (run 34),
 and the detailed router no longer holds the grid's 13.6 million rail cuts (run 38). Placements with these changes
-are in run records 39 and 40; the candidate reached its global route GLOBAL_ROUTE_CANDIDATE. No detailed route,
+are in run records 39 and 40. The candidate (run 40, commit 18443b0) reached its global route with no overflow
+and no slice input over its 150 ps slew budget (1,661 without the taps), and misses setup only on one read-data bit
+by 61.1 ps, because 421 of the spine's 6,656 segments were routed on M3 beside the column instead of M7. No detailed route,
 ECO or whole sign-off run has read the rebuild yet, so every figure below from runs 27 to 32 still describes the
 last routed top.
 
@@ -37,9 +39,10 @@ last routed top.
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
 | hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route; rebuild +0.4 ps at global route | runs 28, 29 and 31; run 30 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route; rebuild +0.4 ps at global route; candidate with designed repeaters -61.1 ps at global route on the fitted estimate, 2 endpoints | runs 28, 29 and 31; run 30; run 40 (18443b0) |
 | top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations, found again by sign-off's routing check; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open); the rebuild's route ends at 8 markers on M6 | runs 27 to 31; run 32 |
 | hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | runs 28, 29 and 31 |
+| read-data crossing, slice 0 to slice 7 | the column's 280 ps share, slews under 150 ps | 443 ps through repair buffers with 244 to 286 ps slews (run 31's flat path); designed line 244 ps with 27 ps slews in the repeated-line model; at the candidate's global route no slice input over 150 ps (worst 40.5 ps) | run 31; Derived sizes (18443b0); run 40 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
