@@ -239,7 +239,8 @@ at which ``rst_n`` is first sampled high. Every load not yet returned is lost, a
 Scan
 ----
 
-The block has 16 scan chains, shifted with ``scan_en`` high in mode ``shift``. Chain ``c`` runs from
+The block has 16 scan chains, shifted with ``scan_en`` high in mode ``shift``. ``rst_n`` is free while ``scan_en``
+is high. Chain ``c`` runs from
 ``scan_in[c]`` through top registers placed beside slice ``c/2`` (integer division), then through that slice's
 chain ``c mod 2``, to ``scan_out[c]``. The top's 9,207 scan flops are stitched by location in 16 runs of at most
 576 (``flow/scripts/top_stitch.tcl``), and each slice's 1,248 flops in two chains of 624

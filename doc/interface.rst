@@ -122,18 +122,20 @@ Every load vector causes exactly one response, in the order in which the loads w
 intervenes. A response raises ``ld_valid`` for one cycle with ``ld_tag`` equal to the load's ``req_tag``. Lane l of
 ``ld_data`` is the lane's word with its disabled elements zero, or zero for an inactive lane. ``ld_tag`` and
 ``ld_data`` keep their values in cycles without a response. ``ld_tag`` is zero after reset, and ``ld_data`` is
-unspecified after reset until the first response. While reset is being taken (from the edge after ``rst_n`` is
-first sampled low until the registers are cleared), both are unspecified. Store vectors cause no response.
+unspecified after reset until the first response. With edge e the first at which ``rst_n`` is sampled low,
+``ld_tag`` and ``ld_data`` are unspecified in cycles e+1 and e+2, and from edge e+3 ``ld_tag`` is zero. Store
+vectors cause no response.
 
 Timing at the ports
 -------------------
 
-A load accepted at edge 0 into an empty replay queue that meets no conflict raises ``ld_valid`` at edge 7. A load
-that follows, back to back, a vector that met a conflict enters as the younger vector and retires one edge after
-it, so it raises ``ld_valid`` at edge 8 even when none of its own lanes loses, and so does every load behind it
-while ``req_valid`` stays high. Otherwise the latency is bounded only by the traffic ahead: a vector whose 16 lanes
-hit one bank needs 16 arbitration cycles. With ``req_valid`` held high, one vector is accepted in every cycle while
-no vector meets a conflict.
+A load accepted at edge 0 into an empty replay queue that meets no conflict raises ``ld_valid`` at edge 7, and so
+does a load in traffic in which no vector meets a conflict. A load retires no earlier than the edge after the vector
+ahead of it, and a lane of the younger vector requests only once the older vector's lane of the same number has
+been granted. Behind a conflict the latency is therefore bounded only by the traffic ahead: a vector whose 16 lanes
+hit one bank needs 16 arbitration cycles, and the loads behind it return later by as much. The 8 cycles of the
+latency requirement hold for traffic without conflicts. With ``req_valid`` held high, one vector is accepted in
+every cycle while no vector meets a conflict.
 
 Configuration register
 ----------------------

@@ -405,10 +405,10 @@ Latency
 
 A vector sampled at edge 0 with no conflict enters a slot at edge 1, is granted and retires at edge 2, and is
 emitted at edge 7. A lane that loses to another lane, to the store-order mask or to a reserved bank has met a
-conflict. A load that follows a masked store onto the same bank in the next cycle is therefore emitted at edge 8.
-Once a conflict has filled both slots, a stream that keeps ``req_valid`` high keeps them full, and each following
-vector retires one edge after the one ahead of it, so its loads are emitted at edge 8. This is still within the
-requirement of 8 cycles. The workload run shows it on nearly every load.
+conflict, and so has a lane of the younger vector that waits while the older vector's lane of the same number is
+pending (rule 9). A load retires no earlier than the edge after the vector ahead of it (rule 14). A load in
+traffic in which no vector meets a conflict is therefore emitted at edge 7, and behind a conflict its latency is
+bounded only by the traffic ahead. The 8 cycles of the latency requirement are for traffic without conflicts.
 
 Ordering
 ~~~~~~~~
@@ -479,9 +479,10 @@ synchronized reset and the top's tree register, so each is low in every cycle in
    * - f+4
      - the first transfer can be accepted
 
-While the synchronized reset or the reset tree is asserted, ``ld_valid`` is low and ``ld_tag`` and ``ld_data`` are
-unspecified, because a response that was due at edge e+1 or e+2 still loads them before the tree clears its registers. From
-edge e+3 ``ld_tag`` is zero.
+While the synchronized reset or the reset tree is asserted, ``ld_valid`` is low. ``ld_tag`` and ``ld_data`` are
+unspecified in cycles e+1 and e+2, because a response that was due at edge e+1 or e+2 still loads them before the
+tree clears its registers. From edge e+3 ``ld_tag`` is zero. ``rst_n`` may fall again at any edge. The table then
+counts from the new edge e.
 
 Reset discards all work in flight, whatever its age. Every load that has not raised ``ld_valid`` by edge e is
 lost, and no response appears for it. A store vector that has not retired may be partly performed. Each of its
@@ -489,12 +490,14 @@ lanes' words holds either its value before the store or its value after it, deci
 write edge (rule 16 or 17) came at or before edge e+3. A masked store whose read came at or before edge e+3 and
 whose write came after it leaves its word unchanged. The SRAM contents are not reset otherwise, and the matrix is
 reset to zero. A load-store unit that must know its stores' outcome reissues every transfer that it sent since
-the last response or vector that it knows to be complete.
+the last response or vector that it knows to be complete. A reissued load returns the word as it is then,
+including the data of any later store that was performed before the reset.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must be low at two consecutive rising edges of ``clk`` at which ``scan_en`` is low. The first of them
+``rst_n`` must be low at two consecutive rising edges of ``clk`` at which ``scan_en`` is low. ``rst_n`` is free
+while ``scan_en`` is high, because the synchronizer's stages then take scan data. The first of those two edges
 may be metastable in the synchronizer, so the synchronizer may see ``rst_n`` low at the second edge only. The
 synchronized reset may then be asserted for one cycle and the tree for the next, and the gating of the ports by
 both keeps them closed until the registers are cleared. Counted from the

@@ -44,7 +44,7 @@ last routed top.
 | hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | runs 28, 29 and 31 |
 | read-data crossing, slice 0 to slice 7 | the column's 280 ps share, slews under 150 ps | 443 ps through repair buffers with 244 to 286 ps slews (run 31's flat path); designed line 244 ps with 27 ps slews in the repeated-line model; at the candidate's global route no slice input over 150 ps (worst 40.5 ps) | run 31; Derived sizes (18443b0); run 40 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
-| load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
+| load latency, no conflict | at most 8 cycles | 7 with no conflict in the traffic; behind a conflict, bounded by the traffic ahead | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
 | SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | runs 28 and 31, `make targets-slvt` |
 | static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
