@@ -62,4 +62,4 @@ reason = "the reset is asynchronous at the port and passes the two-flop synchron
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in shift mode the synchronizer stages are scan flops on a chain, and the reset is held low through the shift"
+reason = "with scan_en high the synchronizer stages take scan data, so rst_n is not sampled and is free; with scan_en low (capture) rst_n passes the same two-flop synchronizer as in mode func"
