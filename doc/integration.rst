@@ -303,8 +303,8 @@ N+1 lanes on one bank raises a hold on its own.
 Open misses
 -----------
 
-The top's misses stand in the project's pending list with their figures. They were measured on run 27's route
-without the ECO (run records 28, 29 and 31).
+The top's misses stand in the project's pending list with their figures. The layout and timing misses were
+measured on run 27's route without the ECO (run records 28, 29 and 31), and the throughput on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -329,14 +329,22 @@ without the ECO (run records 28, 29 and 31).
      - setup -90.2 ps at SS in mode ``func`` (13.361 ns in all) on the read-data crossing from slice 0 to slice
        7, and -4.3 ps on the request crossing. Hold -7.6 ps at SS from ``req_data[41]`` in both modes. The fast
        corner passes in both modes
+   * - sustained workload (``paca_vmu:goals:bench_vectors_per_cycle``)
+     - 0.8392 vectors per cycle against at least 0.85, the mean of 30 windows of 2,000 vectors in bench run
+       ``test=workload``
 
 Two of them concern the chip directly. The block misses 900 MHz at SS inside the top. The hold miss at
 ``req_data[41]`` means that, until it is closed, the chip must keep the west inputs stable for 8.6 ps after the
 block's mean clock arrival at SS (6.1 ps at FF) instead of 0.
+
+The throughput miss lies in the cycle rules and not in the layout, so it holds for every build of both revisions.
+Each element-masked store takes two bank cycles for its read-modify-write, because the SRAM macro has no write
+mask, and random gathers meet bank conflicts. The design is not changed for it.
 
 The top is being rebuilt with fixes for the drop and the slice input slews (run records 30 and 32). Its route
 without the ECO reads VSS 3.5% (24.5 mV), setup -70.2 ps and hold -13.6 ps at SS on extracted wires, 520 slice
 inputs over the views' 150 ps slew budget, and 8 router markers on M6 at the slices' edges. Its ECO's repair
 reached -7.8 ps of setup before its own route. No whole sign-off run has read the rebuild.
 
-The bounded revision has no routed database yet, so it has no views, no sign-off run and no figures of its own.
+The bounded revision has no routed database yet, so it has no views and no whole sign-off run. Its bench reads
+the same 0.8392 vectors per cycle with N = 0 (``paca_vmu_bounded:goals:bench_vectors_per_cycle``).

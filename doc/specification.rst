@@ -331,7 +331,7 @@ The bounded revision's testbench is the base testbench with ``eco/testbench.patc
 ``make starvation-base`` runs its configuration run on the base RTL and passes only when that run fails after the
 line ``config: retry bound``, which opens the retry-bound checks. ``make base-rtl-sim-RUN`` runs any one of its
 runs on the base RTL. There the other eleven runs pass with N = 0, each with the same transfers, responses and
-cycle count as the base testbench (the workload at 0.8532 vectors per cycle). The configuration run fails in its
+cycle count as the base testbench (the workload at 0.8392 vectors per cycle). The configuration run fails in its
 first hold, with N = 1, where ``req_ready`` is high in cycle h and the model's is low. On a copy of the bounded RTL
 whose lane request selects ignore the hold while the ``req_ready`` register still takes it, the run fails in the
 same hold at the model's retirement edge r. The design's ``req_ready`` is still low in cycles r and r+1, and O's
@@ -526,10 +526,13 @@ ends on the synchronizer's first stage.
 Sustained workload
 ------------------
 
-The workload run of the testbench (``+test=workload``) drives ``req_valid`` high in every cycle after reset,
-first with one configuration packet and then with 2,000 vectors, and prints ``FIGURE vectors_per_cycle``. The
-figure is 2,000 divided by the number of cycles from the edge that accepts the first vector to the edge that
-accepts the last, plus one. The mix below was fixed before any RTL result was seen and is never changed.
+The workload run of the testbench (``+test=workload``) sends one configuration packet and then 30 windows of 2,000
+vectors, with ``req_valid`` high in every cycle of a window. A window's figure is 2,000 divided by the number of
+cycles from the edge that accepts its first vector to the edge that accepts its last, plus one.
+``FIGURE vectors_per_cycle`` is the mean of the 30 window figures, where window w (0 to 29) seeds the generator
+with output w + 1 of a splitmix64 sequence started at zero and the block is drained before the next window begins.
+Each window's figure is also printed on a line of its own. The mix below was fixed before any RTL result was seen
+and is never changed.
 
 .. list-table::
    :header-rows: 1
@@ -564,11 +567,11 @@ accepts the last, plus one. The mix below was fixed before any RTL result was se
      - all
 
 Addresses are taken modulo 8,192 words. The kind, k, the base and the gather addresses are drawn uniformly by the
-testbench's own pseudo-random generator with a fixed seed. The configuration packet loads matrix rows 0x96, 0x4B,
-0xA5, 0xD2 and 0x69 (rows 0 to 4), and in the bounded revision N = 0. Under this matrix every power-of-two stride up
-to 512 words from a base aligned to 16 strides maps the 16 lanes to 16 different banks. The requirement is an
-average of 0.85 vectors per cycle. After the figure is taken, the run stores row 0 on every bank and loads it with
-every enable pattern on every bank. These transfers lie outside the measured window.
+testbench's own pseudo-random generator. The configuration packet loads matrix rows 0x96, 0x4B, 0xA5, 0xD2 and 0x69
+(rows 0 to 4), and in the bounded revision N = 0. Under this matrix every power-of-two stride up to 512 words from
+a base aligned to 16 strides maps the 16 lanes to 16 different banks. The requirement is an average of 0.85 vectors
+per cycle. After the last window, the run stores row 0 on every bank and loads it with every enable pattern on
+every bank. These transfers lie outside the measured windows.
 
 Protocol models
 ---------------

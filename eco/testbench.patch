@@ -34,15 +34,15 @@
      offer(1'b1, random_next() % 2 == 0);
    endtask
  
-@@ -428,6 +432,7 @@
+@@ -440,6 +444,7 @@
      random_state = 64'h9E37_79B9_7F4A_7C15;
      clear_lanes();
      stage_data[39:0] = {8'h69, 8'hD2, 8'hA5, 8'h4B, 8'h96};
 +    stage_data[42:40] = retry_bound;
      offer(1'b1, 1'b0);
  
-     for (int n = 0; n < 2000; n++) begin
-@@ -764,6 +769,127 @@
+     // windows of 2,000 vectors, drained in between so that none overlaps the next
+@@ -784,6 +789,127 @@
      end
      drain();
      read_rows(0, 4);
@@ -170,7 +170,7 @@
    endtask
  
    // inactive lanes
-@@ -1166,6 +1292,8 @@
+@@ -1186,6 +1312,8 @@
      release_edge = 0;
      set_matrix('0);
      next_tag = '0;

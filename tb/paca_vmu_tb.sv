@@ -2,7 +2,7 @@ module paca_vmu_tb;
 
   localparam int LANES = 16;
   localparam int MAX_ERRORS = 10;
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 100000;
 
   logic          clk;
   logic          rst_n;
@@ -417,6 +417,16 @@ module paca_vmu_tb;
     end
   endtask
 
+  // seed of each workload window, splitmix64 output window + 1 from a zero state
+  function automatic logic [63:0] window_seed(input int window);
+    logic [63:0] mixed;
+
+    mixed = 64'h9E37_79B9_7F4A_7C15 * 64'(window + 1);
+    mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return mixed ^ (mixed >> 31);
+  endfunction
+
   // sustained workload
   task automatic test_workload();
     int kind;
@@ -424,37 +434,47 @@ module paca_vmu_tb;
     int base;
     int first_edge;
     int last_edge;
+    real window_figure;
+    real figure_sum;
 
     random_state = 64'h9E37_79B9_7F4A_7C15;
     clear_lanes();
     stage_data[39:0] = {8'h69, 8'hD2, 8'hA5, 8'h4B, 8'h96};
     offer(1'b1, 1'b0);
 
-    for (int n = 0; n < 2000; n++) begin
-      kind = random_below(100);
-      for (int l = 0; l < LANES; l++) stage_data[64*l +: 64] = random_next();
-      stage_enable = '1;
-      if (kind < 60) begin
-        stride = 1 << random_below(10);
-        base = random_below(8192 / (16 * stride)) * 16 * stride;
-        for (int l = 0; l < LANES; l++) stage_addr[13*l +: 13] = 13'(base + l * stride);
-      end else if (kind < 94) begin
-        base = random_below(512) * 16;
-        for (int l = 0; l < LANES; l++) stage_addr[13*l +: 13] = 13'(base + l);
-        if (kind >= 90)
-          for (int l = 0; l < LANES; l++) set_enable(l, masked_enable());
-      end else begin
-        for (int l = 0; l < LANES; l++) stage_addr[13*l +: 13] = 13'(random_below(8192));
+    // windows of 2,000 vectors, drained in between so that none overlaps the next
+    figure_sum = 0.0;
+    for (int window = 0; window < 30; window++) begin
+      random_state = window_seed(window);
+      for (int n = 0; n < 2000; n++) begin
+        kind = random_below(100);
+        for (int l = 0; l < LANES; l++) stage_data[64*l +: 64] = random_next();
+        stage_enable = '1;
+        if (kind < 60) begin
+          stride = 1 << random_below(10);
+          base = random_below(8192 / (16 * stride)) * 16 * stride;
+          for (int l = 0; l < LANES; l++) stage_addr[13*l +: 13] = 13'(base + l * stride);
+        end else if (kind < 94) begin
+          base = random_below(512) * 16;
+          for (int l = 0; l < LANES; l++) stage_addr[13*l +: 13] = 13'(base + l);
+          if (kind >= 90)
+            for (int l = 0; l < LANES; l++) set_enable(l, masked_enable());
+        end else begin
+          for (int l = 0; l < LANES; l++) stage_addr[13*l +: 13] = 13'(random_below(8192));
+        end
+        offer(1'b0, (kind >= 36 && kind < 60) || (kind >= 80 && kind < 94));
+        if (n == 0) first_edge = accept_edge;
+        last_edge = accept_edge;
       end
-      offer(1'b0, (kind >= 36 && kind < 60) || (kind >= 80 && kind < 94));
-      if (n == 0) first_edge = accept_edge;
-      last_edge = accept_edge;
+      drain();
+      window_figure = 2000.0 / real'(last_edge - first_edge + 1);
+      figure_sum += window_figure;
+      $display("workload window %0d: %0.4f", window, window_figure);
     end
-    drain();
-    $display("FIGURE vectors_per_cycle %0.4f", 2000.0 / real'(last_edge - first_edge + 1));
+    $display("FIGURE vectors_per_cycle %0.4f", figure_sum / 30.0);
 
     // partial loads on every bank
-    // these follow the measured window because the mix is fixed, and the slice is checked through this
+    // these follow the measured windows because the mix is fixed, and the slice is checked through this
     // run alone. Every element of the stored words is non-zero, so a disabled one must read back as zero.
     for (int half = 0; half < 2; half++) begin
       spread(16 * half, 0, 4'b1111);

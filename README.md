@@ -43,7 +43,7 @@ last routed top.
 | top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations, found again by sign-off's routing check; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open); the rebuild's route ends at 8 markers on M6 | runs 27 to 31; run 32 |
 | hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | runs 28, 29 and 31 |
 | read-data crossing, slice 0 to slice 7 | the column's 280 ps share, slews under 150 ps | 443 ps through repair buffers with 244 to 286 ps slews (run 31's flat path); designed line 244 ps with 27 ps slews in the repeated-line model; at the candidate's global route no slice input over 150 ps (worst 40.5 ps) | run 31; Derived sizes (18443b0); run 40 |
-| sustained workload | at least 0.85 vectors per cycle | 0.8532 | bench run `test=workload` |
+| sustained workload | at least 0.85 vectors per cycle | 0.8392, the mean of 30 windows of 2,000 vectors, missed in both revisions (open) | bench run `test=workload` in sign-off runs `wl_bench` and `wl_bench_bounded` (`--only lock,design,bench`) |
 | load latency, no conflict | at most 8 cycles | 7 into an empty queue, 8 behind a conflict in a stream | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
 | SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | runs 28 and 31, `make targets-slvt` |
@@ -86,7 +86,7 @@ The bounded revision's RTL change is `eco/rtl.patch`, which `make bounded` appli
 `build/bounded/` together with the testbench patch. It adds the retry count beside the replay queue and the retry
 bound beside the matrix register, each 3 bits, and otherwise changes only the next-state logic of the lane request
 selects and the `req_ready` register. All twelve runs of the patched testbench pass on the copy, the workload at
-0.8532 vectors per cycle as on the base. The patch adds no run. Its retry-bound checks close the config run and read
+0.8392 vectors per cycle as on the base. The patch adds no run. Its retry-bound checks close the config run and read
 only the block's ports, and that run fails in them on the base RTL (`make starvation-base`). The base testbench
 alone cannot check the patched RTL, because its configuration packets leave random bits in lane 0's
 `req_data[42:40]`, which load N. Its config, random and random_reset runs then fail at their first hold. The bounded
