@@ -40,14 +40,28 @@ proc worst_path {json args} {
   return $worst
 }
 
+# The slice's own cell pins on one of its pins: the loads for an input, the driver for an output.
+proc slice_cells {pin slice direction} {
+  set found {}
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_hierarchical] || ![string match $slice/* [get_full_name $other]]} continue
+    if {$direction eq "in" ? [$other is_load] : [$other is_driver]} {
+      lappend found $other
+    }
+  }
+  $connected finish
+  return $found
+}
+
 # inputs
 set sdc constraints/paca_vmu.$mode.sdc
-set files [list $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $sdc]
-if {$::env(TOP_SPEF) ne "none"} {
-  lappend files $::env(TOP_SPEF)
-}
-foreach {instance file} $::env(SLICE_PARASITICS) {
-  lappend files $file
+set files [list $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $sdc $::env(BUDGETS)]
+foreach file [list $::env(TOP_SPEF) {*}[dict values $::env(SLICE_PARASITICS)]] {
+  if {$file ne "none"} {
+    lappend files $file
+  }
 }
 foreach file [lsort -unique $files] {
   if {![file readable $file]} {
@@ -56,6 +70,29 @@ foreach file [lsort -unique $files] {
 }
 if {$failures} {
   finish
+}
+
+# slice port budgets of this mode, as {ports direction ps}
+set channel [open $::env(BUDGETS)]
+set columns [split [gets $channel] ,]
+set column [lsearch -exact $columns ${mode}_max_ps]
+if {[lrange $columns 0 1] ne {ports direction} || $column < 0} {
+  result 0 budget "no column ${mode}_max_ps in $::env(BUDGETS)"
+}
+set budgets {}
+while {$column >= 0 && [gets $channel line] >= 0} {
+  set fields [split $line ,]
+  lassign $fields ports direction
+  set limit [lindex $fields $column]
+  if {[llength $fields] != [llength $columns] || $direction ni {in out} || ![string is double -strict $limit]} {
+    result 0 budget "unread line in $::env(BUDGETS): $line"
+    continue
+  }
+  lappend budgets $ports $direction $limit
+}
+close $channel
+if {![llength $budgets]} {
+  result 0 budget "no port budget in $::env(BUDGETS)"
 }
 
 sta::set_thread_count $::env(THREADS)
@@ -99,7 +136,11 @@ if {$::env(TOP_SPEF) eq "none"} {
   read_spef $::env(TOP_SPEF)
 }
 foreach {instance file} $::env(SLICE_PARASITICS) {
-  read_spef -path $instance $file
+  if {$file eq "none"} {
+    result 0 parasitics "$instance: no SPEF given"
+  } else {
+    read_spef -path $instance $file
+  }
 }
 
 # Unloaded nets have no SPEF section, so only drivers with loads count as unannotated.
@@ -219,6 +260,100 @@ dict for {level values} $latency {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "flat %s %s: clock latency %s min %.1f mean %.1f max %.1f ps over %d registers" $mode $corner $level \
     [lindex $values 0] $mean [lindex $values end] [llength $values]]
+}
+
+# Every slice pin is handed a crossing time, counted from the mean clock arrival at its slice's registers as the
+# slice's constraints count from the register nearest that mean: the input delay for an input, and the period
+# less the setup uncertainty and the output delay for an output. The level that drives the pin must arrive by
+# then and the level that receives it must still meet setup from then, so the latest arrival and the earliest
+# required time are both held to it. The timer keeps no times at a hierarchical pin, so both are read at the
+# slice's own cells on the pin, which puts the slice's short port wire on the top's side.
+set period [get_property [get_clocks clk] period]
+write_sdc -no_timestamp $reports/constraints.sdc
+set channel [open $reports/constraints.sdc]
+set written [read $channel]
+close $channel
+if {![regexp -line {^set_clock_uncertainty -setup (\S+) } $written -> uncertainty]} {
+  result 0 budget "no setup uncertainty of clk in the constraints"
+  finish
+}
+
+# mean clock arrival of each slice
+set arrivals [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies $macros] clk] {
+  if {[regexp {^(u_slice_\d+)/} [get_full_name $pin] -> slice]} {
+    dict lappend arrivals $slice [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+}
+set reference [dict create]
+foreach slice $slices {
+  if {![dict exists $arrivals $slice]} {
+    result 0 budget "$slice: no clocked register"
+    continue
+  }
+  set values [dict get $arrivals $slice]
+  dict set reference $slice [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "flat %s %s: budget reference %s: mean clock arrival %.1f ps over %d registers" $mode $corner $slice \
+    [dict get $reference $slice] [llength $values]]
+}
+
+foreach {ports direction limit} $budgets {
+  if {$direction eq "in"} {
+    set crossing $limit
+    set driver top
+    set receiver slice
+  } else {
+    set crossing [expr {$period - $uncertainty - $limit}]
+    set driver slice
+    set receiver top
+  }
+  set latest {}
+  set earliest {}
+  set cells 0
+  set timed 0
+  set constant 0
+  foreach slice [dict keys $reference] {
+    set mean [dict get $reference $slice]
+    foreach pin [get_pins -quiet [lmap port $ports {string cat $slice/ $port}]] {
+      foreach cell [slice_cells $pin $slice $direction] {
+        incr cells
+        set on_path 0
+        foreach edge {rise fall} {
+          set arrival [get_property $cell arrival_max_$edge]
+          set slack [get_property $cell slack_max_$edge]
+          if {![string is double -strict $arrival] || ![string is double -strict $slack] ||
+              abs($arrival) > 1e20 || abs($slack) > 1e20} continue
+          set on_path 1
+          set after [expr {$arrival - $mean}]
+          set required [expr {$after + $slack}]
+          if {![llength $latest] || $after > [lindex $latest 0]} {
+            set latest [list $after [get_full_name $cell]]
+          }
+          if {![llength $earliest] || $required < [lindex $earliest 0]} {
+            set earliest [list $required [get_full_name $cell]]
+          }
+        }
+        incr timed $on_path
+        incr constant [expr {!$on_path && [sta::pin_sim_logic_value $cell] in {0 1}}]
+      }
+    }
+  }
+  set group "$ports $direction"
+  if {!$timed && $cells && $constant == $cells} {
+    puts "flat $mode $corner: budget $group: all $cells cell pins held constant in this mode"
+    continue
+  }
+  if {!$timed} {
+    result 0 budget "$group: none of $cells cell pins on a constrained path"
+    continue
+  }
+  lassign $latest after cell
+  result [expr {$after <= $crossing}] budget [format "%s %s: latest arrival %.1f ps at %s, crossing %.1f ps" \
+    $group $driver $after $cell $crossing]
+  lassign $earliest required cell
+  result [expr {$required >= $crossing}] budget [format "%s %s: earliest required %.1f ps at %s, crossing %.1f ps" \
+    $group $receiver $required $cell $crossing]
+  puts "flat $mode $corner: budget $group: $timed of $cells cell pins timed"
 }
 
 finish

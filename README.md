@@ -150,7 +150,7 @@ netlist. Other targets:
 | `make paca_vmu-groute` | the top's global route, with the overflow per layer |
 | `make paca_vmu-wire-estimate` | the top's global-route wire estimate against extraction on its routed database, by net kind and layer |
 | `make paca_vmu-final` | top through clock tree, global route, detailed route, ECO, fill, database, netlist and GDS with the slices merged in |
-| `make signoff` | every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs |
+| `make signoff` | every level to GDS, its whole sign-off run, and the project's own checks with their bad inputs, the top's on each revision's own final database |
 | `make bounded` | the bounded revision's copy in `build/bounded/`: RTL, testbench, designs and constraints with the patches in `eco/` applied |
 | `make bounded-sim` | every bench run on the bounded revision's copy |
 | `make starvation-base` | the patched testbench's config run on the base RTL, which passes only when that run fails in its retry-bound checks |
@@ -159,10 +159,10 @@ netlist. Other targets:
 | `make bounded-final` | the bounded revision's ECO with its detailed route, fill, database, netlist, SPEF and GDS |
 | `make bounded-equiv`, `make scan-paca_vmu_bounded` | the ECO's netlist against the resynthesized patched RTL, and scan shift through its chains |
 | `make handoff` | for each revision, GDS, netlists, SPEF, abstracts, timing models at three corners, constraints by mode and the slice port budgets, into `build/handoff/base/` and `build/handoff/bounded/`; `make handoff-base` and `make handoff-bounded` build one each |
-| `make flat-timing` | flat timing of both levels' final netlists and parasitics, every mode and corner |
+| `make flat-timing`, `make flat-timing-paca_vmu_bounded` | flat timing of the base or the bounded top with the slices, from final netlists and parasitics, every mode and corner, and each slice interface's arrival and required time against its port budget |
 | `make scan-paca_vmu`, `make scan-vmu_slice` | scan shift through every chain of a level's final netlist |
-| `make xcheck-paca_vmu`, `make xcheck-vmu_slice` | four-state run in Icarus: no unknown control output after reset |
-| `make targets-slvt`, `make targets-floorplan`, `make targets-clocks` | targets that sign-off does not measure |
+| `make xcheck-paca_vmu`, `make xcheck-paca_vmu_bounded`, `make xcheck-vmu_slice` | four-state run in Icarus: no unknown control output after reset |
+| `make targets-slvt`, `make targets-slvt-paca_vmu_bounded`, `make targets-floorplan`, `make targets-clocks` | targets that sign-off does not measure |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes, not their
 dates. Runs use `THREADS=8` by default, and the top's detailed route and ECO twelve; runs repeat exactly at a fixed
