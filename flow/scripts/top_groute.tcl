@@ -16,6 +16,7 @@ cover_slices_m6 $block $slice_keep_out $core_margin
 global_route -congestion_report_file $reports/3_groute_congestion.rpt -allow_congestion -verbose \
   -congestion_iterations 10
 write_global_route_segments $reports/3_groute_segments.txt
+report_spine_layers $block $reports/3_groute_spine.txt
 
 # timing on the routed estimate
 estimate_parasitics -global_routing

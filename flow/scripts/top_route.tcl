@@ -17,6 +17,7 @@ detailed_placement
 # Overflow stops the stage here, because detailed routing does not converge on an overflowing guide.
 cover_slices_m6 $block $slice_keep_out $core_margin
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_route_congestion.rpt -verbose
+report_spine_layers $block $reports/5_route_spine.txt
 estimate_parasitics -global_routing
 
 # electrical and setup repair on global-route wires
@@ -36,6 +37,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repaired.rpt
+report_spine_layers $block $reports/5_route_spine_repaired.txt
 estimate_parasitics -global_routing
 
 source flow/scripts/stage_reports.tcl

@@ -19,6 +19,28 @@ set_global_routing_region_adjustment [list [expr {$slice_x + $slice_width}] 0 $d
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
+# vertical layers beside the column
+# Beside the column the router's first, two-dimensional stage counts M3, M5 and M7 as vertical room, and over a
+# slice only M7, so the spine bits nearest either edge took a short detour on M3 beside the slice instead of
+# their M7 track (run 40: 421 segments, about 10 um deep on the west side). M3 and M5 are closed to it at the
+# slices' heights in a band as wide as the request band and half a grid unit more, and over the east gap. The
+# request branches cross the band on M4 and M6, and their taps stand west of it on their trunks. Each box
+# reaches one gcell into the column to take in the gcell that holds the slice's edge.
+set band_west [expr {$request_band + $slice_grid / 2}]
+set dbu_route [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "vmu_slice"} continue
+  set box [$inst getBBox]
+  set bottom [expr {[$box yMin] / double($dbu_route)}]
+  set top [expr {[$box yMax] / double($dbu_route)}]
+  foreach layer {M3 M5} {
+    set_global_routing_region_adjustment [list [expr {$slice_x - $band_west}] $bottom [expr {$slice_x + 0.6}] $top] \
+      -layer $layer -adjustment 1.0
+    set_global_routing_region_adjustment [list [expr {$slice_x + $slice_width - 0.6}] $bottom $die_width $top] \
+      -layer $layer -adjustment 1.0
+  }
+}
+
 # M6 cover over the slices
 # The slice abstract leaves its M6 open (views.tcl), so the top closes M6 over each slice itself and leaves a
 # window on the track of every M6 signal pin on the east and west edges. The router takes the cover as wide
@@ -92,3 +114,34 @@ proc cover_slices_m6 {block keep_out inset} {
 # cell beyond that distance. With the strips inside the slice (run 32), it dropped read-data nets from M7 to M6 in
 # the cell column over the slices' east edges, where the detailed router found no legal place for the via.
 set slice_keep_out [expr {0.072 + 0.027 + 0.57}]
+
+# spine segments whose guides hold no M7, which the report lists by name
+proc report_spine_layers {block file} {
+  set m7 [[$block getTech] findLayer M7]
+  set segments 0
+  set off {}
+  foreach net [$block getNets] {
+    if {![string match rd_spine_* [$net getName]]} continue
+    incr segments
+    set on_m7 0
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] eq $m7} {
+        set on_m7 1
+        break
+      }
+    }
+    if {!$on_m7} {
+      lappend off [$net getName]
+    }
+  }
+  if {$segments == 0} {
+    error "spine layers: no rd_spine_* nets"
+  }
+  set channel [open $file w]
+  puts $channel "spine segments $segments, without an M7 guide [llength $off]"
+  foreach name $off {
+    puts $channel $name
+  }
+  close $channel
+  puts "spine segments $segments, without an M7 guide [llength $off]"
+}
