@@ -1054,53 +1054,45 @@ insertion delay is not part of any port budget. Every top input is driven by a `
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-Every slice port is registered on the other side of the boundary. Each budget gives the top its register's clock
-to output (51 ps at SS with derate) plus repeated wire at 0.6 ps/um over the distance in the floorplan, and the
-read-data budget splits one cycle between the source slice, the column and the receiving slice. The placed
-figures are the latest arrival at the slice pins in the first top placement (run record 07) and the part of the
-worst path inside the placed slice (run record 03), both at SS with estimated wires and ideal clocks.
+Every slice port is registered on the other side of the boundary, and each budget splits the cycle between the
+two levels at the slice pin, counted from the slice's mean clock arrival at its registers at SS. The budgets of
+the inputs are set from the top's latest arrivals, routed in run 32 and placed with the designed repeaters, with
+a margin above them, and the slice is closed against them (run 42). The output budgets leave the top its
+share. Flat timing checks both sides of every interface against these figures on the final netlists of both
+levels (``make flat-timing``).
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Budget (ps)
-     - Derivation
-     - Placed figure (ps)
+     - Top's side
    * - ``lane_*`` in
-     - 350
-     - 51 + 0.6 x (30 + 432) from a lane pair's payload register along the strip
-     - top arrival 664
-   * - ``grant_*``, ``ret_*``, ``emit_*`` in
-     - 250
-     - 51 + 0.6 x (30 + 247) from the arbitration cluster at mid-height
-     - slice part 480 (``grant_``), 617 (``ret_``)
+     - 700
+     - arrival 692 routed (run 32, before the trunk drivers), 605 placed (run 43)
+   * - ``grant_*``, ``emit_*`` in
+     - 580
+     - arrival 558 routed (run 32)
+   * - ``ret_*`` in
+     - 400
+     - from the return stage's register beside the slice's ``ret_`` pins
    * - ``rst_n``, ``scan_in`` in
      - 150
      - 51 + 0.6 x 50 from registers beside the slice
-     -
    * - ``scan_en`` in
      - 650
      - the top's input budget of 450 plus 0.6 x (30 + 247)
-     -
    * - ``rd_bus`` in
-     - 561
-     - 281 in the source slice and 280 on the column
-     - top arrival 501
+     - 600
+     - arrival 573 placed (run 43)
    * - ``rd_local`` out
      - 800
-     - 280 on the column, 520 in the receiving slice
-     - slice part 172
+     - the column and the receiving slice
    * - ``ld_data``, ``scan_out`` out
      - 580
      - the top's ``ld_`` budget of 560 plus 0.6 x 30
-     - slice part 254
 
-The request bus arrived at the slices 314 ps later than its budget in the first top placement (run 09), because
-it runs over the full height of the strip. The slice's own part of those paths leaves room for it: on the routed
-slice's views the placed request bus meets the slice's input paths with 45.9 to 75.0 ps to spare (runs 14 and
-16). The budgets of ``lane_*`` and ``rd_bus`` are still to be moved toward these figures before the slice is
-signed off, and flat timing across the levels judges the sum. The budgets are handed over with the design in these constraints.
+The budgets are handed over with the design in these constraints.
 
 Every data input of the slice also has an input slew budget of 150 ps. The slice's timing views give each input a
 single setup and hold figure, which hold for any slew at the pin from none to that budget (setup taken at the

@@ -399,3 +399,24 @@ taps.
      - 0
      - not routed
      - 78,928
+   * - `42 <42_slice_port_budgets.rst>`_
+     - ``vmu_slice``
+     - port budgets set from the top's arrivals and the slice rebuilt from synthesis; its ECO's incremental
+       route stopped with DRT-1231, and the whole-slice reroute that replaced it moved paths by up to 13.6 ps; no
+       sign-off run yet on the new budgets
+     - -1.9 (route stage, global-route wires)
+     - -2.8
+     - +9.8
+     - 0
+     - not run
+     - not recorded
+   * - `43 <43_top_groute_band.rst>`_
+     - ``paca_vmu``
+     - trial placement and global route with M3 and M5 closed beside the column, on the slice's views before its
+       ECO: 15 spine segments off M7 (421 in run 40)
+     - +30.5 (trial global route)
+     - 0.0
+     - +3.6
+     - 0
+     - not routed
+     - 78,877

@@ -17,11 +17,15 @@ sdc = ["constraints/vmu_slice.shift.sdc"]
 
 [[timing.port]]
 name = ["lane_*"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.700]
 
 [[timing.port]]
-name = ["grant_*", "ret_*", "emit_*"]
-input_ns = [0.0, 0.250]
+name = ["grant_*", "emit_*"]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name = ["ret_*"]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["rst_n", "scan_in*"]
@@ -33,7 +37,7 @@ input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["rd_bus*"]
-input_ns = [0.0, 0.561]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["rd_local*"]

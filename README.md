@@ -9,8 +9,8 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 ![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
-The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26) is routed to a GDS and passes
-its whole sign-off run in both modes: SIGNOFF PASS. The top (runs 27 to 31) is built on that slice's views, is
+The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26) was routed to a GDS and passed
+its whole sign-off run in both modes on its earlier port budgets: SIGNOFF PASS (run 36). The top (runs 27 to 31) is built on that slice's views, is
 routed in detail to the end, and has a final database and a GDS, without an ECO. Its whole sign-off run in both
 modes reached its end in run 31 (3 h 42 min), once the final stage filled the empty stretches of the rows with
 decap cells and the database shrank from 1.1 GB to 321 MB. It is open on five checks, each listed in
@@ -26,12 +26,15 @@ driver beside every read-data source pin, a repeater every second channel and a 
 each half of every request trunk), the arbitration loop's logic is SLVT and bound to a 64 um square, the wire
 estimate is fitted to run 32's extraction (run 33), the slice abstract feeds each slice through a supply pin rect
 under every M7 column (run 35), the global router sees the slices' M6 edges as the detailed router does (run 34),
-and the detailed router no longer holds the grid's 13.6 million rail cuts (run 38). Placements with these changes
-are in run records 39 and 40. The candidate (run 40, commit 18443b0) reached its global route with no overflow
-and no slice input over its 150 ps slew budget (1,661 without the taps), and misses setup only on one read-data bit
-by 61.1 ps, because 421 of the spine's 6,656 segments were routed on M3 beside the column instead of M7. No detailed route,
-ECO or whole sign-off run has read the rebuild yet, so every figure below from runs 27 to 32 still describes the
-last routed top.
+the detailed router no longer holds the grid's 13.6 million rail cuts (run 38), and M3 and M5 are closed to the
+global router beside the column at the slices' heights, which keeps all but 15 of the spine's 6,656 segments on
+M7 (421 in run 40) and leaves setup at +30.5 ps at a trial global route (run 43). The slice's port budgets are now
+set from the top's arrivals (700 ps for the request bus, 580 for the grant and emit controls, 400 for the return
+controls, 600 for the read-data bus), and the slice is being rebuilt against them (run 42). Its ECO's
+incremental route stopped twice with DRT-1231, and its final database, views and whole sign-off run on the new
+budgets are not finished, so the slice's last SIGNOFF PASS (run 36) is on the old budgets. No detailed route, ECO
+or whole sign-off run has read the rebuilt top yet, so every top figure below from runs 27 to 32 still describes
+the last routed top.
 
 ## Targets and results
 
