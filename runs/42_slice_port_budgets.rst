@@ -61,10 +61,34 @@ route repeated in the same session. With every signal wire removed after the rep
 again from its guides, the route ended at 0 violations, but the new wires moved single paths against the extracted
 ones that the repair had used: the final database read setup -2.8 ps on ``rd_local[192]`` and hold -1.6 ps at FF.
 A second round that repaired those and routed the changed nets incrementally stopped again with DRT-1231 (the
-second pin above). The ECO now repairs to 15 ps past the slice's setup and hold margins before it routes the whole
-slice again (``flow/scripts/eco.tcl``).
+second pin above). A repair to 15 ps past the slice's setup and hold margins before the whole reroute reached
++21.0 ps of setup and +27.0 ps of hold on the extracted wires, with 437 hold buffers (+4.8% of area), and then the
+incremental global route stopped with ``GRT-0232`` (congestion too high). The ECO is left at the slice's own
+margins with the whole reroute (``flow/scripts/eco.tcl``), the version that reached a final database, which
+therefore misses setup by 2.8 ps and hold by 1.6 ps in the final stage's report.
 
-What was not run: the slice's final database with that ECO, its views and its whole sign-off run on the new
-budgets were not finished in this session, so the slice's last sign-off on record (run 36) is on the old
-budgets. The top's flat timing on both levels' final netlists, which checks every interface against these
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - router violations
+   * - incremental route, twice
+     - stopped, DRT-1231
+     - stopped
+     - not reached
+   * - whole reroute, slice margins
+     - -2.8 (``rd_local[192]``)
+     - -1.6
+     - 0
+   * - whole reroute, margins +15 ps
+     - +21.0 before the route
+     - +27.0 before the route
+     - global route overflow
+
+What was not run: no ECO variant closed, so the slice has no final database that meets its budgets, no views
+from one, and no whole sign-off run on the new budgets. The slice's last sign-off on record (run 36) is on the
+old budgets. The next fix to try is an ECO that repairs on the wires of its own whole reroute, a second round
+after the first, with a router that does not stop (the incremental second round stopped with DRT-1231 too). The top's flat timing on both levels' final netlists, which checks every interface against these
 budgets, needs a routed top.

@@ -402,8 +402,8 @@ taps.
    * - `42 <42_slice_port_budgets.rst>`_
      - ``vmu_slice``
      - port budgets set from the top's arrivals and the slice rebuilt from synthesis; its ECO's incremental
-       route stopped with DRT-1231, and the whole-slice reroute that replaced it moved paths by up to 13.6 ps; no
-       sign-off run yet on the new budgets
+       route stopped with DRT-1231, and the whole-slice reroute that replaced it leaves -2.8 ps setup and -1.6 ps
+       hold in the final stage's report; no sign-off run on the new budgets
      - -1.9 (route stage, global-route wires)
      - -2.8
      - +9.8

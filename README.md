@@ -30,9 +30,10 @@ the detailed router no longer holds the grid's 13.6 million rail cuts (run 38), 
 global router beside the column at the slices' heights, which keeps all but 15 of the spine's 6,656 segments on
 M7 (421 in run 40) and leaves setup at +30.5 ps at a trial global route (run 43). The slice's port budgets are now
 set from the top's arrivals (700 ps for the request bus, 580 for the grant and emit controls, 400 for the return
-controls, 600 for the read-data bus), and the slice is being rebuilt against them (run 42). Its ECO's
-incremental route stopped twice with DRT-1231, and its final database, views and whole sign-off run on the new
-budgets are not finished, so the slice's last SIGNOFF PASS (run 36) is on the old budgets. No detailed route, ECO
+controls, 600 for the read-data bus), and the slice rebuilt against them closes at +8.9 ps after the tree (run
+42). Its ECO's incremental route stopped twice with DRT-1231, and the whole reroute that replaces it leaves setup
+-2.8 ps and hold -1.6 ps at its final stage, so the slice has no whole sign-off run on the new budgets and its last
+SIGNOFF PASS (run 36) is on the old ones. No detailed route, ECO
 or whole sign-off run has read the rebuilt top yet, so every top figure below from runs 27 to 32 still describes
 the last routed top.
 
