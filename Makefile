@@ -47,7 +47,7 @@ SLICE_VIEWS := build/vmu_slice/views/vmu_slice.lef \
 
 build/vmu_slice/views.stamp: build/vmu_slice/6_final.gds FORCE
 	@tclsh flow/scripts/stamp.tcl vmu_slice place $@ build/vmu_slice/6_final.odb build/vmu_slice/6_final.spef \
-	  flow/scripts/views.tcl
+	  flow/scripts/views.tcl flow/scripts/eco_flavours.tcl
 
 build/vmu_slice/views/vmu_slice.lef: build/vmu_slice/views.stamp
 	LEVEL=vmu_slice VIEW=lef $(OPENROAD) -log build/vmu_slice/logs/views_lef.log flow/scripts/views.tcl > /dev/null

@@ -1057,7 +1057,7 @@ Slice port budgets
 Every slice port is registered on the other side of the boundary, and each budget splits the cycle between the
 two levels at the slice pin, counted from the slice's mean clock arrival at its registers at SS. The budgets of
 the inputs are set from the top's latest arrivals, routed in run 32 and placed with the designed repeaters, with
-a margin above them, and the slice is closed against them (run 42). The output budgets leave the top its
+a margin above them, and the slice is closed against them and signed off on them (runs 42 and 44). The output budgets leave the top its
 share. Flat timing checks both sides of every interface against these figures on the final netlists of both
 levels (``make flat-timing``).
 

@@ -15,9 +15,18 @@ build/%/5_eco.stamp: build/%/5_route.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl \
 	  flow/scripts/eco_repair.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl
 
-build/%/6_final.stamp: build/%/5_eco.odb FORCE
+build/%/5_eco_2.stamp: build/%/5_eco.odb FORCE
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	  flow/scripts/eco_retry.tcl flow/eco_access.txt flow/scripts/eco_repair.tcl flow/scripts/clock_leaves.tcl \
+	  flow/scripts/hold_leftovers.tcl
+
+build/%/5_eco_vt.stamp: build/%/5_eco_2.odb FORCE
+	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/extract.tcl flow/scripts/eco_vt.tcl \
+	  flow/scripts/eco_flavours.tcl
+
+build/%/6_final.stamp: build/%/5_eco_vt.odb FORCE
 	@$(BACKEND) tclsh flow/scripts/stamp.tcl $* place $@ $< flow/scripts/final.tcl flow/scripts/final_cleanup.tcl \
-	  flow/scripts/final_outputs.tcl flow/scripts/stage_reports.tcl
+	  flow/scripts/final_outputs.tcl flow/scripts/stage_reports.tcl flow/scripts/eco_flavours.tcl
 
 build/%/4_cts.odb: build/%/4_cts.stamp
 	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/4_cts.log flow/scripts/cts.tcl > /dev/null
@@ -29,6 +38,18 @@ build/%/5_route.odb: build/%/5_route.stamp
 build/%/5_eco.odb: build/%/5_eco.stamp
 	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
 	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_eco.log flow/scripts/eco.tcl > /dev/null
+
+# The ECO's second round, on the first round's extracted wires, with its route tried again on DRT-1231.
+build/%/5_eco_2.odb: build/%/5_eco_2.stamp
+	$(BACKEND) LEVEL=$* CHECKPOINT=5_eco $(OPENROAD) -log build/$*/logs/5_extract_2.log flow/scripts/extract.tcl \
+	  > /dev/null
+	$(BACKEND) LEVEL=$* tclsh flow/scripts/eco_retry.tcl
+
+# The ECO's last round, a swap to SLVT on setup paths without any new wire, on the second round's extracted wires.
+build/%/5_eco_vt.odb: build/%/5_eco_vt.stamp
+	$(BACKEND) LEVEL=$* CHECKPOINT=5_eco_2 $(OPENROAD) -log build/$*/logs/5_extract_3.log flow/scripts/extract.tcl \
+	  > /dev/null
+	$(BACKEND) LEVEL=$* $(OPENROAD) -log build/$*/logs/5_eco_vt.log flow/scripts/eco_vt.tcl > /dev/null
 
 build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 
@@ -43,7 +64,7 @@ build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.py flow/scripts/route_
 
 %-cts: build/%/4_cts.odb ;
 %-route: build/%/5_route.odb ;
-%-eco: build/%/5_eco.odb ;
+%-eco: build/%/5_eco_vt.odb ;
 %-final: build/%/6_final.gds ;
 
 # whole sign-off of the routed slice

@@ -420,3 +420,13 @@ taps.
      - 0
      - not routed
      - 78,877
+   * - `44 <44_slice_eco_rounds.rst>`_
+     - ``vmu_slice``
+     - run 42's slice closed by two more ECO rounds, an incremental route retried on DRT-1231 and a swap of 115
+       cells to SLVT without new wires; whole sign-off on the new port budgets: SIGNOFF PASS
+     - +9.8
+     - 0.0
+     - +8.9
+     - 0
+     - 0 (sign-off)
+     - 4,873

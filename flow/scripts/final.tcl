@@ -1,5 +1,9 @@
-set checkpoint 5_eco
+set checkpoint 5_eco_vt
 source flow/scripts/load.tcl
+source flow/scripts/eco_flavours.tcl
+read_eco_flavour_liberty
+# The filler placer wants fillers of every threshold implant in the rows, the ECO's SLVT among them.
+lappend read_flavours $eco_flavour
 set ::clock_tree_built 1
 read_constraints $sdc_func
 

@@ -21,6 +21,9 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+# The constraints are read again, so that the port budgets' reference clock pin is chosen on the extracted wires,
+# as sign-off chooses it.
+read_constraints $sdc_func
 
 # timing by mode and corner
 source flow/scripts/stage_reports.tcl

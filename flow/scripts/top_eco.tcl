@@ -4,6 +4,9 @@ source flow/scripts/top_route_layers.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
+# The port budgets count from the register clock pin whose arrival is nearest the mean when the constraints are
+# read, so they are read again on the extracted wires, as sign-off reads them.
+read_constraints $sdc_func
 source flow/scripts/stage_reports.tcl
 set channel [open $reports/5_eco.txt w]
 report_corner_slack $channel before

@@ -86,7 +86,8 @@ if {$view eq "lef"} {
 # A session reads one corner only. With several corners loaded, every model gets the slow clock to output.
 source $platform/liberty_suppressions.tcl
 set liberty(typical) [string map {_SS_ _TT_} $liberty(slow)]
-foreach file $liberty($view) {
+source flow/scripts/eco_flavours.tcl
+foreach file [concat $liberty($view) [eco_flavour_liberty [dict get {slow SS typical TT fast FF} $view]]] {
   read_liberty $file
 }
 read_db $build/6_final.odb

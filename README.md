@@ -9,8 +9,9 @@ slice, `vmu_slice`, each holding four SRAMs.
 
 ![vmu_slice after routing](runs/22_slice_whole_leaf_nets.png)
 
-The design is **not signed off**. The slice (run 22, rebuilt unchanged in run 26) was routed to a GDS and passed
-its whole sign-off run in both modes on its earlier port budgets: SIGNOFF PASS (run 36). The top (runs 27 to 31) is built on that slice's views, is
+The design is **not signed off**. The slice, rebuilt on port budgets set from the top's arrivals (run 42) and
+closed by its ECO's three rounds, passed its whole sign-off run in both modes on those budgets: SIGNOFF PASS (run
+44). The top (runs 27 to 31) is built on the slice of run 22 and its earlier budgets, is
 routed in detail to the end, and has a final database and a GDS, without an ECO. Its whole sign-off run in both
 modes reached its end in run 31 (3 h 42 min), once the final stage filled the empty stretches of the rows with
 decap cells and the database shrank from 1.1 GB to 321 MB. It is open on five checks, each listed in
@@ -30,19 +31,19 @@ the detailed router no longer holds the grid's 13.6 million rail cuts (run 38), 
 global router beside the column at the slices' heights, which keeps all but 15 of the spine's 6,656 segments on
 M7 (421 in run 40) and leaves setup at +30.5 ps at a trial global route (run 43). The slice's port budgets are now
 set from the top's arrivals (700 ps for the request bus, 580 for the grant and emit controls, 400 for the return
-controls, 600 for the read-data bus), and the slice rebuilt against them closes at +8.9 ps after the tree (run
-42). Its ECO's incremental route stopped twice with DRT-1231, and the whole reroute that replaces it leaves setup
--2.8 ps and hold -1.6 ps at its final stage, so the slice has no whole sign-off run on the new budgets and its last
-SIGNOFF PASS (run 36) is on the old ones. No detailed route, ECO
-or whole sign-off run has read the rebuilt top yet, so every top figure below from runs 27 to 32 still describes
-the last routed top.
+controls, 600 for the read-data bus). The slice rebuilt against them (run 42) is closed by an ECO in three rounds:
+a repair and a whole reroute, a repair on those wires with an incremental route that is run again where the
+router stops with DRT-1231, and a swap of 115 cells on setup paths to SLVT without new wires. Its whole sign-off
+run reads setup +9.8 ps and hold +8.9 ps and passes (run 44). The rebuilt top has been placed on that slice's
+views; no detailed route, ECO or whole sign-off run has read it yet, so every top figure below from runs 27 to 32
+still describes the last routed top.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.6 ps routed and extracted, sign-off | run 22 |
-| hold at SS and FF, slice | 8 ps uncertainty | +8.5 ps at FF, sign-off | run 22 |
+| setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.8 ps routed and extracted, sign-off, on the port budgets from the top's arrivals | run 44 |
+| hold at SS and FF, slice | 8 ps uncertainty | +8.9 ps at FF, sign-off | run 44 |
 | setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route; rebuild +0.4 ps at global route; candidate with designed repeaters -61.1 ps at global route on the fitted estimate, 2 endpoints | runs 28, 29 and 31; run 30; run 40 (18443b0) |
 | top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations, found again by sign-off's routing check; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open); the rebuild's route ends at 8 markers on M6 | runs 27 to 31; run 32 |
 | hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | runs 28, 29 and 31 |
@@ -50,13 +51,13 @@ the last routed top.
 | sustained workload | at least 0.85 vectors per cycle | 0.8392, the mean of 30 windows of 2,000 vectors, missed in both revisions (open) | bench run `test=workload` in sign-off runs `wl_bench` and `wl_bench_bounded` (`--only lock,design,bench`) |
 | load latency, no conflict | at most 8 cycles | 7 with no conflict in the traffic; behind a conflict, bounded by the traffic ahead | bench run `test=latency` |
 | slice starting utilization | 53% | 52.9% | run 01 |
-| SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed | runs 28 and 31, `make targets-slvt` |
-| static IR drop, slice | 1.0% of the 3% per rail | passes sign-off's ir check | run 22 |
+| SLVT share | at most 32% of cells | top 3.0% of 92,842 cells, block 1.3%, slice 0%, routed (runs 28 and 31, `make targets-slvt`); the slice of run 44 has 115 SLVT cells of 18,749 (0.6%), from its ECO's last round, not yet counted by `make targets-slvt` | runs 28, 31 and 44 |
+| static IR drop, slice | 1.0% of the 3% per rail | 0.49% (3.45 mV), sign-off | run 44 |
 | static IR drop, top | 2.0% of the 3% per rail | VDD passes; VSS 8.9% (62.3 mV) on the unfed north rail of a channel, sign-off (open); the rebuild gives those rails 9 via stacks each: VSS 3.5% (24.5 mV) at the slices' nodes on its route without the ECO, sign-off's ir alone (open), where the analysis fed each slice at the middle of its straps; with the slice abstract's pin rect under each M7 column, VSS 1.61% and VDD 1.80% on run 32's layout, sign-off's ir (estimate, no rebuilt database yet) | runs 28, 29 and 31; runs 30 and 32; run 35 |
 | die aspect | 1.2 tall to wide | 408.672 x 490.320 um, 1.1998; sign-off's goal passes | run 05; run 31 |
 | channels between slices | at most 12 um | 10.8 um | run 05 |
-| clock pin slew, slice | 60 ps at TT (sign-off) | 43.9 ps, none over | run 22 |
-| port register skew, slice | 55.6 ps (sign-off) | 45.0 ps at SS | run 22 |
+| clock pin slew, slice | 60 ps at TT (sign-off) | 42.8 ps, none over | run 44 |
+| port register skew, slice | 55.6 ps (sign-off) | 50.3 ps | run 44 |
 | bank count | 32 planned, most accepted | 32 | runs 01 and 04 |
 
 First synthesis counts (the planned size in the specification follows them):
@@ -76,7 +77,7 @@ Closed: the specification, the interface, the design review, the protocol models
 size, the self-checking testbench with its reference model (all twelve runs pass), a slice-level bench that checks
 the slice's `rd_local` and `ld_data` ports, coverage (100% of lines and branches at both levels, in CI), mutants
 (30 of 30 and 20 of 20 caught at both levels), constraints for modes `func` and `shift` at both levels, and a
-routed slice with its GDS and a whole sign-off run.
+routed slice with its GDS and a whole sign-off run on the port budgets set from the top's arrivals (run 44).
 
 Open, each with its figure in `signoff/pending`: the top's remaining router short (routing and LVS), its setup,
 hold and slews, which the ECO has not yet repaired on a routed database, and the VSS drop of 8.9% on the north
@@ -172,8 +173,9 @@ netlist. Other targets:
 dates. Runs use `THREADS=8` by default, and the top's detailed route and ECO twelve; runs repeat exactly at a fixed
 thread count.
 
-Time and memory on a 15-core, 48 GB machine (runs 26 to 32): the slice from synthesis to its views takes two
-hours, and its whole sign-off run 32 minutes with three jobs (run 36). The top takes 67 to 73 minutes from synthesis to the tree and its
+Time and memory on a 15-core, 48 GB machine (runs 26 to 32): the slice from synthesis to its views takes about
+three hours with its ECO's three rounds (runs 42 and 44; the second round's route is tried twice, about 20
+minutes each), and its whole sign-off run 29 minutes with three jobs (run 44). The top takes 67 to 73 minutes from synthesis to the tree and its
 global-route stage 84 minutes (run 30); its detailed route took 3 h 43 min at eight threads with a peak of 41.7 GB
 (run 27), and 3 h 44 min at twelve threads with a peak of 41.2 GB while a sign-off run shared the machine (run 32).
 The router's memory grows three times faster with the grid's 13.6 million M1 to M2 rail cuts than without them
@@ -187,7 +189,7 @@ fillers alone, the command ran its OpenROAD steps one at a time and had not ende
 29). The ECO's setup repair took about an hour. Give the machine a swap file beside its memory, since the
 out-of-memory killer stopped one route at 49 GB.
 
-A whole `make signoff` from a clean checkout therefore takes about 16 hours for the base on this machine: 2 h 30
+A whole `make signoff` from a clean checkout therefore takes about 16 hours for the base on this machine: about 3 h 30
 min for the slice with its sign-off run, and for the top about 2 h 40 min to its global route, 3 h 45 min of
 detailed route, 30 to 60 minutes of ECO repair and the ECO's own detailed route, 15 minutes to the GDS and 3 h 42 min of
 sign-off, with the project's checks after them. The ECO's detailed route on the rebuilt top has not run to its end and is
