@@ -43,7 +43,8 @@ build/%/5_eco.odb: build/%/5_eco.stamp
 build/%/5_eco_2.odb: build/%/5_eco_2.stamp
 	$(BACKEND) LEVEL=$* CHECKPOINT=5_eco $(OPENROAD) -log build/$*/logs/5_extract_2.log flow/scripts/extract.tcl \
 	  > /dev/null
-	$(BACKEND) LEVEL=$* tclsh flow/scripts/eco_retry.tcl
+	$(BACKEND) LEVEL=$* ECO_ROUND=2 tclsh flow/scripts/eco_retry.tcl flow/scripts/eco.tcl build/$*/logs/5_eco_2.log \
+	  build/$*/5_eco_2_access.txt
 
 # The ECO's last round, a swap to SLVT on setup paths without any new wire, on the second round's extracted wires.
 build/%/5_eco_vt.odb: build/%/5_eco_vt.stamp
@@ -125,13 +126,16 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
-	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl \
+	  flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/eco_retry.tcl flow/scripts/eco_repair.tcl \
+	  flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl \
 	  flow/scripts/top_route_layers.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl \
 	  flow/scripts/stage_reports.tcl $(TOP_VIEWS)
 
 build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
+	$(TOP_DETAIL) LEVEL=paca_vmu tclsh flow/scripts/eco_retry.tcl flow/scripts/top_eco_route.tcl \
+	  build/paca_vmu/logs/5_eco_route.log build/paca_vmu/5_eco_access.txt
 
 # The top's wire estimate against extraction, over the nets of its worst setup paths at SS, on the routed database
 # and its parasitics as they stand. Neither is rebuilt for it, because a rebuild takes hours. The tables are in

@@ -60,25 +60,8 @@ if {$round == 1} {
   # on which this round's incremental route stopped with DRT-1231: those that flow/eco_access.txt lists, and those
   # of earlier tries of this run (${output}_access.txt, written by eco_retry.tcl). Removing the wires of every
   # net within a micrometre of a changed cell as well (1,954 more nets, run 44) did not keep the route from
-  # stopping, and moved paths by up to 22 ps.
-  set stops 0
-  foreach access [list flow/eco_access.txt $build/${output}_access.txt] {
-    if {![file exists $access]} continue
-    set channel [open $access]
-    foreach name [split [string trim [read $channel]] \n] {
-      if {$name eq "" || [string index $name 0] eq "#"} continue
-      set pin [$block findITerm $name]
-      if {$pin eq "NULL"} {
-        error "eco: pin $name from $access not found"
-      }
-      set net [$pin getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr stops
-      }
-    }
-    close $channel
-  }
+  # stopping, and took the worst setup slack from +7.0 ps at the repair to -14.8 ps on the routed wires.
+  set stops [reroute_access_stops $block [list flow/eco_access.txt $build/${output}_access.txt]]
   puts "eco: $stops nets of pins where the route stopped rerouted"
 }
 detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1

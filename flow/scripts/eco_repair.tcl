@@ -55,3 +55,28 @@ proc reroute_changed_nets {block before congestion_report} {
   puts "eco: [dict size $changed] nets rerouted"
   global_route -end_incremental -congestion_report_file $congestion_report
 }
+
+# Nets of pins on which an incremental detailed route stopped with DRT-1231 (pin without access point) lose their
+# wires, so that the router routes them again in full. Each file lists pin names, one a line, as the database
+# writes them; a missing file lists none. Returns the count of nets whose wires were removed.
+proc reroute_access_stops {block files} {
+  set stops 0
+  foreach access $files {
+    if {![file exists $access]} continue
+    set channel [open $access]
+    foreach name [split [string trim [read $channel]] \n] {
+      if {$name eq "" || [string index $name 0] eq "#"} continue
+      set pin [$block findITerm $name]
+      if {$pin eq "NULL"} {
+        error "eco: pin $name from $access not found"
+      }
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stops
+      }
+    }
+    close $channel
+  }
+  return $stops
+}

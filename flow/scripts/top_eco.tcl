@@ -47,12 +47,6 @@ close $channel
 
 reroute_changed_nets $block $before $reports/5_eco_congestion.rpt
 
-# The repaired and globally routed database is kept, so that a stopped detailed route can start again from it.
+# The repaired and globally routed database is kept, and top_eco_route.tcl routes it in a session of its own, so
+# that a route that stops (DRT-1231) can start again from it.
 write_db $build/5_eco_repaired.odb
-source flow/scripts/rail_vias.tcl
-set rail_vias [remove_rail_vias $block]
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-restore_rail_vias $rail_vias
-global_connect
-
-write_db $build/5_eco.odb

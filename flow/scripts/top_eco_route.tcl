@@ -1,0 +1,16 @@
+# Detailed route of the top's ECO, from the repaired and globally routed database that top_eco.tcl writes. The
+# nets of pins on which an earlier try stopped with DRT-1231 (5_eco_access.txt, written by eco_retry.tcl) lose
+# their wires first, so that the router routes them again in full.
+set checkpoint 5_eco_repaired
+source flow/scripts/top_load.tcl
+source flow/scripts/top_route_layers.tcl
+source flow/scripts/eco_repair.tcl
+puts "eco: [reroute_access_stops $block [list $build/5_eco_access.txt]] nets of pins where the route stopped rerouted"
+
+source flow/scripts/rail_vias.tcl
+set rail_vias [remove_rail_vias $block]
+detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+restore_rail_vias $rail_vias
+global_connect
+
+write_db $build/5_eco.odb
