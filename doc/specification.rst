@@ -1069,7 +1069,7 @@ levels (``make flat-timing``).
      - Top's side
    * - ``lane_*`` in
      - 700
-     - arrival 692 routed (run 32, before the trunk drivers), 605 placed (run 43)
+     - arrival 692 routed (run 32, before the trunk drivers), 612 placed (run 45)
    * - ``grant_*``, ``emit_*`` in
      - 580
      - arrival 558 routed (run 32)
@@ -1084,7 +1084,7 @@ levels (``make flat-timing``).
      - the top's input budget of 450 plus 0.6 x (30 + 247)
    * - ``rd_bus`` in
      - 600
-     - arrival 573 placed (run 43)
+     - arrival 586 placed (run 45)
    * - ``rd_local`` out
      - 800
      - the column and the receiving slice

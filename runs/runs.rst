@@ -430,3 +430,13 @@ taps.
      - 0
      - 0 (sign-off)
      - 4,873
+   * - `45 <45_top_place_signed_slice.rst>`_
+     - ``paca_vmu``
+     - floorplan, placement and clock tree on run 44's slice views; global route with 0 overflow and 17 spine
+       segments off M7, its repair not ended
+     - +12.1 (clock tree)
+     - 0.0
+     - +5.8
+     - 0
+     - not routed
+     - 78,862

@@ -34,8 +34,8 @@ set from the top's arrivals (700 ps for the request bus, 580 for the grant and e
 controls, 600 for the read-data bus). The slice rebuilt against them (run 42) is closed by an ECO in three rounds:
 a repair and a whole reroute, a repair on those wires with an incremental route that is run again where the
 router stops with DRT-1231, and a swap of 115 cells on setup paths to SLVT without new wires. Its whole sign-off
-run reads setup +9.8 ps and hold +8.9 ps and passes (run 44). The rebuilt top has been placed on that slice's
-views; no detailed route, ECO or whole sign-off run has read it yet, so every top figure below from runs 27 to 32
+run reads setup +9.8 ps and hold +8.9 ps and passes (run 44). The rebuilt top has been placed and given its clock tree on that slice's
+views (run 45); no detailed route, ECO or whole sign-off run has read it yet, so every top figure below from runs 27 to 32
 still describes the last routed top.
 
 ## Targets and results
