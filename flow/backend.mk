@@ -96,10 +96,10 @@ build/paca_vmu/5_global.odb: build/paca_vmu/5_global.stamp
 
 # The detailed router ran out of the machine's 48 GB at eight threads on the top, and held 37 to 39 GB at four
 # (run records 23 and 25) and 37.6 to 38.9 GB at six (run 26), so its memory hardly follows the thread count. At
-# eight its first session took 3 h 43 min (run 27), most of a working session, so it runs with twelve, in the ECO
-# as well, which leaves three of the machine's fifteen cores to a sign-off run beside it. It needs a swap file
-# beside the 48 GB as a guard against the out-of-memory killer.
-TOP_DETAIL := THREADS=12
+# eight its first session took 3 h 43 min (run 27), and at twelve 3 h 44 min beside a sign-off run (run 32), most
+# of a working session. It runs alone with fourteen, in the ECO as well, which leaves one of the machine's fifteen
+# cores. It needs a swap file beside the 48 GB as a guard against the out-of-memory killer.
+TOP_DETAIL := THREADS=14
 
 # The detailed route runs in two sessions, each a stage of its own. The first routes on to the end, at most 21
 # iterations; run 25's final database was made from a first session of four. The second gives read-data nets

@@ -440,3 +440,14 @@ taps.
      - 0
      - not routed
      - 78,862
+   * - `46 <46_top_route_signed_slice.rst>`_
+     - ``paca_vmu``
+     - run 45's top: global-route stage ended (setup +7.5 ps, FF hold -2.9 ps on global-route wires); detailed
+       route at fourteen threads stopped after iteration 7 at 388 markers, 380 of them in one patch of the
+       arbitration loop's square
+     - +7.5 (global route)
+     - 0.0
+     - -2.9
+     - 0
+     - 388 (router, after iteration 7; not ended)
+     - not recorded

@@ -35,7 +35,9 @@ controls, 600 for the read-data bus). The slice rebuilt against them (run 42) is
 a repair and a whole reroute, a repair on those wires with an incremental route that is run again where the
 router stops with DRT-1231, and a swap of 115 cells on setup paths to SLVT without new wires. Its whole sign-off
 run reads setup +9.8 ps and hold +8.9 ps and passes (run 44). The rebuilt top has been placed and given its clock tree on that slice's
-views (run 45); no detailed route, ECO or whole sign-off run has read it yet, so every top figure below from runs 27 to 32
+views (run 45), and its global-route stage reads setup +7.5 ps and FF hold -2.9 ps (run 46). Its detailed route
+was stopped after eight of its 21 iterations with 388 markers, 380 of them in one patch of the arbitration loop's
+square (run 46), so no ECO or whole sign-off run has read it yet, and every top figure below from runs 27 to 32
 still describes the last routed top.
 
 ## Targets and results
@@ -170,18 +172,18 @@ netlist. Other targets:
 | `make targets-slvt`, `make targets-slvt-paca_vmu_bounded`, `make targets-floorplan`, `make targets-clocks` | targets that sign-off does not measure |
 
 `build/` may be a link to a cache folder. Stages are redone when the content of their inputs changes, not their
-dates. Runs use `THREADS=8` by default, and the top's detailed route and ECO twelve; runs repeat exactly at a fixed
+dates. Runs use `THREADS=8` by default, and the top's detailed route and ECO fourteen; runs repeat exactly at a fixed
 thread count.
 
 Time and memory on a 15-core, 48 GB machine (runs 26 to 32): the slice from synthesis to its views takes about
 three hours with its ECO's three rounds (runs 42 and 44; the second round's route is tried twice, about 20
 minutes each), and its whole sign-off run 29 minutes with three jobs (run 44). The top takes 67 to 73 minutes from synthesis to the tree and its
-global-route stage 84 minutes (run 30); its detailed route took 3 h 43 min at eight threads with a peak of 41.7 GB
+global-route stage 84 minutes (run 30) to 2 h 30 min (run 46); its detailed route took 3 h 43 min at eight threads with a peak of 41.7 GB
 (run 27), and 3 h 44 min at twelve threads with a peak of 41.2 GB while a sign-off run shared the machine (run 32).
 The router's memory grows three times faster with the grid's 13.6 million M1 to M2 rail cuts than without them
 (run 38), so the detailed-route stages now take those via arrays out while the router runs and put them back
-after it. A whole route with the change has not run yet, and is estimated at 15 to 17 GB and about half an hour
-less.
+after it. With that change the router held 21 to 24 GB at fourteen threads through eight iterations (run 46),
+which took 2 h 56 min; no whole route with it has ended yet.
 The final stage takes about ten minutes and the GDS five. The top's whole sign-off run takes 3 h 42 min with ten
 cores on a 321 MB final database (run 31); its two timing audits take 1 h 51 min side by side, and the routing
 check's 24 tile steps of three to five minutes then run one at a time. On run 28's 1.1 GB database, filled with
