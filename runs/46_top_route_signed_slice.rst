@@ -47,8 +47,8 @@ Run 32's route had 21,709 violations after iteration 0 but 77 after iteration 3,
 208.5 to 272.6 um (placement log); 12 more lie on the top's M6 at slice pin edges. From iteration 3 on, each
 iteration took 7 to 10 minutes and removed fewer markers than the one before.
 
-The marker map below gives the router's report after iteration 6 (392 markers), drawn with ``flow/scripts/top_markers.py``
-over the placement (markers grown to 1.5 um so that they show).
+The marker map below gives the router's report after iteration 6 (392 markers), drawn with
+``flow/scripts/top_markers.py`` over the placement (markers grown to 1.5 um so that they show).
 
 .. image:: 46_top_route_markers.png
 
