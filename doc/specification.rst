@@ -906,6 +906,13 @@ under each column, 81 rects per net, the outer two reaching the strap's ends, an
 from its column. Whole straps are not given as pins, because the top's IR analysis takes a block's current into
 each pin rect at one node in its middle, which put a slice's current on its centre column alone.
 
+Over the logic, the top's rails join its M5 straps, a pair every 10.08 um, and its M7 columns, by via stacks at
+every rail. A column's stacks, one every 0.27 um along it, leave no M3 track free over a band 0.8 um wide. In the
+arbitration loop's square, the densest placement on the die, the columns have no stacks onto the rails, and the
+rails there are fed from the M5 straps alone; the columns keep their vias onto the M6 straps. The detailed route
+stage takes the stacks out (``flow/scripts/top_loop_stacks.tcl``), because run 46's route kept its markers along
+one column in that square (run record 47).
+
 Clock tree
 ~~~~~~~~~~
 

@@ -107,7 +107,7 @@ TOP_DETAIL := THREADS=14
 # are none.
 build/paca_vmu/5_route_first.stamp: build/paca_vmu/5_global.odb FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_detail.tcl \
-	  flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
+	  flow/scripts/top_loop_stacks.tcl flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
 	  flow/scripts/stage_reports.tcl
 
 build/paca_vmu/5_route_first.odb: build/paca_vmu/5_route_first.stamp
@@ -126,7 +126,8 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 # A timing ECO on the routed top, from parasitics extracted in a session of their own.
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
-	  flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/eco_retry.tcl flow/scripts/eco_repair.tcl \
+	  flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_markers.tcl flow/scripts/eco_retry.tcl \
+	  flow/scripts/eco_repair.tcl \
 	  flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl \
 	  flow/scripts/top_route_layers.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl \
 	  flow/scripts/stage_reports.tcl $(TOP_VIEWS)

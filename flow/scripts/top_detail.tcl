@@ -16,6 +16,10 @@ foreach obstruction [$block getObstructions] {
 puts "detail: $removed_m7 M7 column blockages removed"
 cover_slices_m6 $block 0 0
 
+# rail stacks out of the arbitration loop's square (top_loop_stacks.tcl)
+source flow/scripts/top_loop_stacks.tcl
+remove_loop_stacks $block
+
 # pin access at the slices' sides
 # No VIA67 clears the cover within 0.099 um of a slice's east or west edge. The global router can still bring a
 # net down from M7 to a side pin in the cell column over that edge, since a via stack inside one cell uses no M6
