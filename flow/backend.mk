@@ -123,18 +123,27 @@ build/paca_vmu/5_route.odb: build/paca_vmu/5_route.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_route.log flow/scripts/top_detail_more.tcl \
 	  > /dev/null
 
-# A timing ECO on the routed top, from parasitics extracted in a session of their own.
-build/paca_vmu/5_eco.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
+# A timing ECO on the routed top, from parasitics extracted in a session of their own. The repair and its global
+# route are one stage and the ECO's detailed route another, so that a route that is stopped starts again from the
+# repaired database.
+build/paca_vmu/5_eco_repaired.stamp: build/paca_vmu/5_route.odb $(TOP_VIEWS) FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/extract.tcl \
-	  flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_markers.tcl flow/scripts/eco_retry.tcl \
-	  flow/scripts/eco_repair.tcl \
-	  flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl \
+	  flow/scripts/top_eco.tcl flow/scripts/eco_repair.tcl flow/scripts/top_load.tcl \
 	  flow/scripts/top_route_layers.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl \
 	  flow/scripts/stage_reports.tcl $(TOP_VIEWS)
 
-build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
+build/paca_vmu/5_eco_repaired.odb: build/paca_vmu/5_eco_repaired.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_extract.log flow/scripts/extract.tcl > /dev/null
 	$(TOP_DETAIL) LEVEL=paca_vmu $(OPENROAD) -log build/paca_vmu/logs/5_eco.log flow/scripts/top_eco.tcl > /dev/null
+
+build/paca_vmu/5_eco.stamp: build/paca_vmu/5_eco_repaired.odb FORCE
+	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_eco_route.tcl \
+	  flow/scripts/top_eco_markers.tcl flow/scripts/eco_retry.tcl flow/scripts/eco_repair.tcl \
+	  flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
+	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl build/paca_vmu/reports/5_route_drc.rpt \
+	  $(TOP_VIEWS)
+
+build/paca_vmu/5_eco.odb: build/paca_vmu/5_eco.stamp
 	$(TOP_DETAIL) LEVEL=paca_vmu tclsh flow/scripts/eco_retry.tcl flow/scripts/top_eco_route.tcl \
 	  build/paca_vmu/logs/5_eco_route.log build/paca_vmu/5_eco_access.txt
 

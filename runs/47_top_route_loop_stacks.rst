@@ -150,3 +150,57 @@ the first session's report; ``check_antennas`` found no net or pin violation.
 The ECO's route now takes such nets again: ``flow/scripts/top_eco_markers.tcl`` reads the route's report, and
 every net in a marker against an obstruction gets copies of its guides widened by four global-route cells on
 either side and loses its wires before the ECO's detailed route (``top_eco_route.tcl``).
+
+Timing on extracted wires
+-------------------------
+
+The ECO stage (``make build/paca_vmu/5_eco.odb``, 00:26 UTC) extracted the routed top and reported, before any
+repair (``reports/5_eco.txt``)::
+
+    before slow setup_wns_ps -72.0 setup_tns_ps -54194.5 hold_wns_ps -18.6
+    before fast setup_wns_ps 280.0 setup_tns_ps 0.0 hold_wns_ps -11.5
+
+The global-route stage had read +7.5 ps at SS (run 46), so setup lost 79.5 ps from the global route to extraction;
+run 32 lost 70.6 ps the same way (+0.4 to -70.2 ps). All 1,362 endpoints below zero at SS lie in the arbitration
+loop: 1,017 of them are ``onehot_register`` bits of the replay slots, 160 ``bank_register`` bits, and the rest
+the slots' ``active`` and ``masked`` registers, ``select``, ``select_old`` and ``slot_pending`` (a probe of the
+extracted top with ``report_checks -format end``, by endpoint name). The worst path runs from
+``u_replay.select_old[26]`` to ``u_replay.g_slot[1].g_lane[12].onehot_register[17]`` through 24 cells, as at the
+global route, where it read +8.9 ps. Along it, three stages grew most: ``clone32674`` (fanout 13) from 50.0 to
+81.7 ps, ``_65015_`` with the wire from a buffer of fanout 21 before it from 120.7 to 141.0 ps, and ``_69333_``
+with its input wire from 110.7 to 126.4 ps. The capture register's clock arrived 84.7 ps before the launch
+register's (676.5 against 591.8 ps of clock network delay, with 41.9 ps of reconvergence pessimism credited); the
+global route's report of the same path (``reports/5_route_global_setup.txt``) gives the launch at 696.9 ps, and
+its capture clock was not read.
+
+The stage's repair on the extracted wires (``top_eco.tcl``), from its log::
+
+    repair_design: 970 slew violations, 998 buffers inserted, 24 cells resized
+    repair_timing -setup: 1,358 endpoints, WNS -65.6 -> -5.2 ps, end TNS -44,122 -> -48.4 ps; 312 cells
+      resized (168 up, 144 to another Vt), 130 pin swaps; 144 endpoints left below zero
+    repair_timing -hold: 97 endpoints, -32.4 -> +6.1 ps, 83 buffers
+    detailed_placement: 80,301 cells, at most 2.0 um moved
+    eco: 3748 nets rerouted
+
+    repaired slow setup_wns_ps -5.2 setup_tns_ps -48.4 hold_wns_ps 6.2
+    repaired fast setup_wns_ps 280.0 setup_tns_ps 0.0 hold_wns_ps 6.1
+
+The repair's first WNS (-65.6 ps) differs from the report's -72.0 ps, because the stage's repair_design and clock
+leaf repair come before it.
+
+ECO route
+---------
+
+The ECO's detailed route (``top_eco_route.tcl`` through ``eco_retry.tcl``) began at 01:09 UTC on the repaired
+database with the 3,748 rerouted nets and ``rd_spine_1607_4`` and was still running at 02:45 UTC, in the
+router's worker phase (read with gdb), at 23 to 24 GB. It writes no report between iterations, so its progress
+was not known, and it was stopped when the session had to land. The make rules now split the stage: the repair
+writes ``5_eco_repaired.odb`` as a stage of its own, and the ECO's route is a second stage on it, so that a new
+session starts the route again without the 43 minutes of extraction and repair.
+
+What was not run
+----------------
+
+The end of the ECO's detailed route, the final stage, the GDS, sign-off, flat timing across both levels, the
+routed arrivals at the slice pins and the bounded revision's ECO on this top. The drop of the thinned grid in the
+loop's square was estimated only, not analysed.

@@ -451,3 +451,14 @@ taps.
      - 0
      - 388 (router, after iteration 7; not ended)
      - not recorded
+   * - `47 <47_top_route_loop_stacks.rst>`_
+     - ``paca_vmu``
+     - run 46's global route routed again without rail stacks under the M7 columns in the arbitration loop's
+       square: one marker after 21 iterations; extracted setup -72.0 ps, all in the loop, -5.2 ps after the ECO's
+       repair (before its route); the ECO's detailed route not ended
+     - -72.0 (extracted, before the ECO)
+     - -54,194.5
+     - -11.5 (extracted, before the ECO)
+     - 0
+     - 1 (router)
+     - not recorded

@@ -35,10 +35,12 @@ controls, 600 for the read-data bus). The slice rebuilt against them (run 42) is
 a repair and a whole reroute, a repair on those wires with an incremental route that is run again where the
 router stops with DRT-1231, and a swap of 115 cells on setup paths to SLVT without new wires. Its whole sign-off
 run reads setup +9.8 ps and hold +8.9 ps and passes (run 44). The rebuilt top has been placed and given its clock tree on that slice's
-views (run 45), and its global-route stage reads setup +7.5 ps and FF hold -2.9 ps (run 46). Its detailed route
-was stopped after eight of its 21 iterations with 388 markers, 380 of them in one patch of the arbitration loop's
-square (run 46), so no ECO or whole sign-off run has read it yet, and every top figure below from runs 27 to 32
-still describes the last routed top.
+views (run 45), and its global-route stage reads setup +7.5 ps and FF hold -2.9 ps (run 46). A first detailed
+route kept its markers at the via stacks under one M7 column in the arbitration loop's square (run 46); with the
+stacks under the M7 columns taken out of that square, the route ended with one marker in 2 h 24 min (run 47).
+On extracted wires it read setup -72.0 ps at SS, all of it in the arbitration loop, and the ECO's repair took
+that to -5.2 ps before its route (run 47). The ECO's own detailed route had not ended after 1 h 36 min when the session landed, so there is no routed ECO database yet. No whole sign-off run has read this top yet, and
+every top figure below from runs 27 to 32 still describes the last signed-off top.
 
 ## Targets and results
 
@@ -46,8 +48,8 @@ still describes the last routed top.
 |---|---|---|---|
 | setup at SS, slice | 1.111 ns, 30 ps uncertainty | +9.8 ps routed and extracted, sign-off, on the port budgets from the top's arrivals | run 44 |
 | hold at SS and FF, slice | 8 ps uncertainty | +8.9 ps at FF, sign-off | run 44 |
-| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route; rebuild +0.4 ps at global route; candidate with designed repeaters -61.1 ps at global route on the fitted estimate, 2 endpoints | runs 28, 29 and 31; run 30; run 40 (18443b0) |
-| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations, found again by sign-off's routing check; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open); the rebuild's route ends at 8 markers on M6 | runs 27 to 31; run 32 |
+| setup at SS, top | 1.111 ns, 30 ps uncertainty | -50.2 ps routed and extracted, sign-off, no ECO (open); flat -90.2 ps; +2.9 ps after the ECO's repair, before its route; rebuild +0.4 ps at global route; candidate with designed repeaters -61.1 ps at global route on the fitted estimate, 2 endpoints; run 45's top -72.0 ps routed and extracted, all in the arbitration loop, -5.2 ps after the ECO's repair before its route (open) | runs 28, 29 and 31; run 30; run 40 (18443b0); run 47 |
+| top route | no overflow, clean DRC and LVS | no global-route overflow; 2 router violations after 21 iterations, found again by sign-off's routing check; no DRC marker in the 410 windows drawn; 1 shorted net pair in LVS (open); the rebuild's route ends at 8 markers on M6; run 45's top routes to 1 marker on M6 at a slice's edge, which the ECO's route takes again (not ended) | runs 27 to 31; run 32; run 47 |
 | hold, top | 8 ps uncertainty | -8.6 ps at SS, -7.6 ps at TT, -6.1 ps at FF, sign-off, no ECO (open) | runs 28, 29 and 31 |
 | read-data crossing, slice 0 to slice 7 | the column's 280 ps share, slews under 150 ps | 443 ps through repair buffers with 244 to 286 ps slews (run 31's flat path); designed line 244 ps with 27 ps slews in the repeated-line model; at the candidate's global route no slice input over 150 ps (worst 40.5 ps) | run 31; Derived sizes (18443b0); run 40 |
 | sustained workload | at least 0.85 vectors per cycle | 0.8392, the mean of 30 windows of 2,000 vectors, missed in both revisions (open) | bench run `test=workload` in sign-off runs `wl_bench` and `wl_bench_bounded` (`--only lock,design,bench`) |
@@ -182,8 +184,9 @@ global-route stage 84 minutes (run 30) to 2 h 30 min (run 46); its detailed rout
 (run 27), and 3 h 44 min at twelve threads with a peak of 41.2 GB while a sign-off run shared the machine (run 32).
 The router's memory grows three times faster with the grid's 13.6 million M1 to M2 rail cuts than without them
 (run 38), so the detailed-route stages now take those via arrays out while the router runs and put them back
-after it. With that change the router held 21 to 24 GB at fourteen threads through eight iterations (run 46),
-which took 2 h 56 min; no whole route with it has ended yet.
+after it. With that change the router held 21 to 24 GB at fourteen threads (run 46), and the whole route on the
+rebuilt top took 2 h 31 min with a peak of 25.5 GB (run 47). The ECO's extraction and repair took 43 minutes
+(run 47).
 The final stage takes about ten minutes and the GDS five. The top's whole sign-off run takes 3 h 42 min with ten
 cores on a 321 MB final database (run 31); its two timing audits take 1 h 51 min side by side, and the routing
 check's 24 tile steps of three to five minutes then run one at a time. On run 28's 1.1 GB database, filled with
@@ -192,10 +195,10 @@ fillers alone, the command ran its OpenROAD steps one at a time and had not ende
 out-of-memory killer stopped one route at 49 GB.
 
 A whole `make signoff` from a clean checkout therefore takes about 16 hours for the base on this machine: about 3 h 30
-min for the slice with its sign-off run, and for the top about 2 h 40 min to its global route, 3 h 45 min of
-detailed route, 30 to 60 minutes of ECO repair and the ECO's own detailed route, 15 minutes to the GDS and 3 h 42 min of
-sign-off, with the project's checks after them. The ECO's detailed route on the rebuilt top has not run to its end and is
-not timed, nor is the bounded revision's ECO and sign-off run. The run spans more than one working session, and
+min for the slice with its sign-off run, and for the top about 2 h 40 min to its global route, 2 h 30 min of
+detailed route, 45 minutes of ECO repair and over 1 h 36 min of the ECO's own detailed route, 15 minutes to the GDS
+and 3 h 42 min of sign-off, with the project's checks after them. The ECO's detailed route on the rebuilt top has not
+run to its end and is not timed, nor is the bounded revision's ECO and sign-off run. The run spans more than one working session, and
 make resumes it at the first stage whose inputs' content changed, so a stopped run loses only the stage it was in.
 
 ## Documents
