@@ -138,7 +138,7 @@ build/paca_vmu/5_eco_repaired.odb: build/paca_vmu/5_eco_repaired.stamp
 
 build/paca_vmu/5_eco.stamp: build/paca_vmu/5_eco_repaired.odb FORCE
 	@$(TOP_DETAIL) tclsh flow/scripts/stamp.tcl paca_vmu place $@ $< flow/scripts/top_eco_route.tcl \
-	  flow/scripts/top_eco_markers.tcl flow/scripts/eco_retry.tcl flow/scripts/eco_repair.tcl \
+	  flow/scripts/top_eco_markers.tcl flow/scripts/eco_retry.tcl flow/scripts/eco_repair.tcl flow/top_eco_access.txt \
 	  flow/scripts/rail_vias.tcl flow/scripts/top_load.tcl flow/scripts/top_route_layers.tcl \
 	  flow/scripts/clock_leaves.tcl flow/scripts/hold_leftovers.tcl build/paca_vmu/reports/5_route_drc.rpt \
 	  $(TOP_VIEWS)

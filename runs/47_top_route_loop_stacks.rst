@@ -192,11 +192,20 @@ ECO route
 ---------
 
 The ECO's detailed route (``top_eco_route.tcl`` through ``eco_retry.tcl``) began at 01:09 UTC on the repaired
-database with the 3,748 rerouted nets and ``rd_spine_1607_4`` and was still running at 02:45 UTC, in the
-router's worker phase (read with gdb), at 23 to 24 GB. It writes no report between iterations, so its progress
-was not known, and it was stopped when the session had to land. The make rules now split the stage: the repair
-writes ``5_eco_repaired.odb`` as a stage of its own, and the ECO's route is a second stage on it, so that a new
-session starts the route again without the 43 minutes of extraction and repair.
+database, with the 3,748 rerouted nets and ``rd_spine_1607_4`` without wires, and held 23 to 24 GB. Its first
+try stopped at 03:08 UTC, in its third iteration::
+
+    [INFO DRT-0199]   Number of violations = 24548.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 2148.      (iteration 1)
+    [ERROR DRT-1231] Pin u_issue.g_lane\[5\].data_register\[30\]/SE does not have access point
+
+``eco_retry.tcl`` began a second try with that pin's net unrouted, which was stopped at landing. So the ECO's
+route on the top is about as long as a whole route, and no routed ECO database exists yet. The pin is now listed
+in ``flow/top_eco_access.txt``, which the route reads as the slice's ECO reads ``flow/eco_access.txt``, so that a
+new session does not meet the same stop after two hours, and the router writes its report after every iteration.
+The make rules now split the stage: the repair writes ``5_eco_repaired.odb`` as a stage of its own, and the ECO's
+route is a second stage on it, so that a new session starts the route again without the 43 minutes of
+extraction and repair.
 
 What was not run
 ----------------

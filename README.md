@@ -39,7 +39,7 @@ views (run 45), and its global-route stage reads setup +7.5 ps and FF hold -2.9 
 route kept its markers at the via stacks under one M7 column in the arbitration loop's square (run 46); with the
 stacks under the M7 columns taken out of that square, the route ended with one marker in 2 h 24 min (run 47).
 On extracted wires it read setup -72.0 ps at SS, all of it in the arbitration loop, and the ECO's repair took
-that to -5.2 ps before its route (run 47). The ECO's own detailed route had not ended after 1 h 36 min when the session landed, so there is no routed ECO database yet. No whole sign-off run has read this top yet, and
+that to -5.2 ps before its route (run 47). The ECO's own detailed route stopped with DRT-1231 after two hours in its third iteration (2,148 violations after the second), and its second try was stopped at landing, so there is no routed ECO database yet. No whole sign-off run has read this top yet, and
 every top figure below from runs 27 to 32 still describes the last signed-off top.
 
 ## Targets and results
@@ -196,7 +196,7 @@ out-of-memory killer stopped one route at 49 GB.
 
 A whole `make signoff` from a clean checkout therefore takes about 16 hours for the base on this machine: about 3 h 30
 min for the slice with its sign-off run, and for the top about 2 h 40 min to its global route, 2 h 30 min of
-detailed route, 45 minutes of ECO repair and over 1 h 36 min of the ECO's own detailed route, 15 minutes to the GDS
+detailed route, 45 minutes of ECO repair and over two hours of the ECO's own detailed route, 15 minutes to the GDS
 and 3 h 42 min of sign-off, with the project's checks after them. The ECO's detailed route on the rebuilt top has not
 run to its end and is not timed, nor is the bounded revision's ECO and sign-off run. The run spans more than one working session, and
 make resumes it at the first stage whose inputs' content changed, so a stopped run loses only the stage it was in.
